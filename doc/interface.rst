@@ -1,0 +1,327 @@
+aquifer_dgr interface
+=====================
+
+This document gives what is seen at the ports and registers of aquifer_dgr.
+Numeric formats, the pipeline and the issue rule are in the design plan
+(``doc/plan.rst``).
+
+Ports
+-----
+
+Every transfer on a valid/ready port happens at a rising edge of ``core_clk``
+at which both are high. Every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 709 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``vis_valid``
+     - in
+     - 1
+     - core
+     - west
+     - record offered
+   * - ``vis_ready``
+     - out
+     - 1
+     - core
+     - west
+     - record taken at this edge if ``vis_valid``
+   * - ``vis_data``
+     - in
+     - 64
+     - core
+     - west
+     - ``{last, 3'b0, w[19:0], v[19:0], u[19:0]}``
+   * - ``fill_valid``
+     - in
+     - 1
+     - core
+     - west
+     - fill beat offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - core
+     - west
+     - beat taken at this edge if ``fill_valid``
+   * - ``fill_last``
+     - in
+     - 1
+     - core
+     - west
+     - set on beat 511 of a tile
+   * - ``fill_data``
+     - in
+     - 256
+     - core
+     - west
+     - two words of a row pair
+   * - ``pred_valid``
+     - out
+     - 1
+     - core
+     - east
+     - one cycle for each predicted visibility
+   * - ``pred_data``
+     - out
+     - 64
+     - core
+     - east
+     - ``{Q[31:0], I[31:0]}``, zero when ``pred_valid`` is low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register-port clock, 4 ns
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register-port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg
+     - north
+     - access request, held until ``cfg_ack``
+   * - ``cfg_we``
+     - in
+     - 1
+     - cfg
+     - north
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 12
+     - cfg
+     - north
+     - 32-bit word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg
+     - north
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg
+     - north
+     - one-cycle answer
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg
+     - north
+     - read data, zero outside the ``cfg_ack`` cycle
+   * - ``cfg_err``
+     - out
+     - 1
+     - cfg
+     - north
+     - access refused, zero outside the ``cfg_ack`` cycle
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - north
+     - scan chain outputs
+
+Port timing in functional mode: the west inputs arrive 285 ps after the
+clock and the west ready outputs are needed 285 ps before the next edge. The
+east outputs are needed 355 ps before the next edge. The register-port
+inputs and outputs each take half of the ``cfg_clk`` period. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+
+Visibility port
+~~~~~~~~~~~~~~~
+
+Records are taken in order. ``vis_ready`` is low during a core reset, until
+a ``START`` has been accepted for the batch that the next record belongs to,
+and while the entry for the next record is still needed by the running
+batch. A source may offer records before their ``START``; they wait.
+
+Fill port
+~~~~~~~~~
+
+Tiles are taken in pass order, 512 beats each, beat ``n`` holding row pair
+``n[8:4]`` and word ``n[3:0]``. ``fill_ready`` is low during a core reset, while
+the tile's slot is still read by an earlier pass, and while either bank of the
+next beat has no free fill buffer word. A tile can be loaded before its
+batch's ``START``.
+
+Output port
+~~~~~~~~~~~
+
+There is no ready. ``pred_valid`` is high for one cycle per visibility of the
+batch, in record order, after the batch's last facet, at the edge that the
+issue rule of the design plan gives.
+
+Register port
+~~~~~~~~~~~~~
+
+The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds
+all four until it samples ``cfg_ack`` high. It may then raise the next request
+at once. The port takes a request at the first ``cfg_clk`` edge at which it is
+idle and ``cfg_req`` is high. ``cfg_ack`` is high for exactly one cycle per
+request, with ``cfg_rdata`` and ``cfg_err`` valid in that cycle. ``cfg_err`` set
+means that the access was not performed (for a read, ``cfg_rdata`` is zero).
+An access takes about 6 ``cfg_clk`` cycles from request to acknowledge.
+
+Registers
+---------
+
+``cfg_addr`` is a 32-bit word address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x000
+     - ``ID``
+     - R
+     - ``0xA9D0_0102``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (1), ``[31:16]`` 0xA9D0
+   * - 0x001
+     - ``START``
+     - W
+     - ``[8:0]`` batch length minus 1, ``[21:16]`` facet count minus 1; reads as 0
+   * - 0x002
+     - ``STATUS``
+     - R, W1C
+     - ``[0]`` batch running (from its ``START`` until its last output), ``[1]`` start queued, ``[8]`` record marker error, ``[9]`` fill marker error
+   * - 0x400 to 0x7FF
+     - ``KERNEL_U``
+     - W
+     - table U: address ``{phase[7:0], part[1:0]}``, parts 0 to 2
+   * - 0x800 to 0xBFF
+     - ``KERNEL_V``
+     - W
+     - table V: as table U
+   * - 0xC00 to 0xDFF
+     - ``FACET``
+     - W
+     - facet table: address ``{facet[5:0], part[2:0]}``, parts 0 to 7
+
+Every other address, part 3 of a kernel table entry, and every read of a
+table address is refused with ``cfg_err``. Bits of ``START`` and ``STATUS`` that
+are not listed read as 0 and are ignored when written. A write of 1 to a
+status error bit clears it, and a write of 0 leaves it. Unused bits of a
+write to ``ID`` are ignored, and the write is refused.
+
+Table words
+~~~~~~~~~~~
+
+A kernel table entry holds taps 0 to 7 of one phase, tap ``t`` in bits
+``[12 t + 11 : 12 t]`` of the 96-bit word, as Q1.11. Part ``p`` carries bits
+``[32 p + 31 : 32 p]``.
+
+A facet table entry is 256 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - bits
+     - field
+   * - 0
+     - [31:0]
+     - ``cu``, phase coefficient of u, turns per cell, 2^-32
+   * - 1
+     - [63:32]
+     - ``cv``
+   * - 2
+     - [95:64]
+     - ``cw``
+   * - 3
+     - [127:96]
+     - ``{v0[15:0], u0[15:0]}``, tile origin in whole cells, signed
+   * - 4 to 7
+     - [255:128]
+     - stored and not used
+
+The parts of a table word are staged in one shared staging register, part
+``p`` in word ``p``. The write of the last part (part 2 of a kernel entry, part 7
+of a facet entry) writes the staged parts and its own data to the table at
+its address. The host must write all parts of an entry before its last part,
+in any order, and must not interleave the parts of two entries, since the
+staging register is shared.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``START`` while idle
+     - accepted; the batch runs
+   * - ``START`` while a batch runs and none is queued
+     - accepted and queued
+   * - ``START`` while a batch runs and one is queued
+     - refused with ``cfg_err``; nothing changes
+   * - table write (any part) while a batch runs or a start is queued
+     - refused with ``cfg_err``; the staging register and the table are unchanged
+   * - table write while idle
+     - performed
+   * - record offered before its ``START``
+     - held off by ``vis_ready`` until the ``START`` is accepted
+   * - next batch's records while a batch runs
+     - record ``i`` taken only after the running batch's last pass has read entry ``i``
+   * - record write and record read on one batch buffer bank
+     - never in one cycle: ``vis_ready`` holds the write off
+   * - fill write and grid read on one bank
+     - the read goes first; the write waits in the bank's fill buffer
+   * - fill of a slot still read by an earlier pass
+     - held off by ``fill_ready`` until that pass's last grid read
+   * - accumulation buffer read and write
+     - never on one bank in one cycle (consecutive visibilities alternate banks)
+   * - ``STATUS`` clear and a new marker error in one cycle
+     - the error is set
+   * - any access while the core is in reset
+     - refused with ``cfg_err``; no register or table changes
+   * - access in flight when the core enters reset
+     - performed if the core took it before its reset, otherwise refused; the answer is never lost
+   * - access in flight when ``cfg_rst_n`` falls
+     - may have been performed; it is not acknowledged
+   * - visibility or fill transfer during a core reset
+     - none: ``vis_ready`` and ``fill_ready`` are low
+   * - record or beat offered in the first cycle after ``core_rst_n`` rises
+     - held until the ready rises, at least 3 edges later
+   * - request raised in the first cycle after ``cfg_rst_n`` rises
+     - taken once the ``cfg_clk`` side leaves reset
