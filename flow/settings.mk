@@ -1,0 +1,61 @@
+# Layout settings of aquifer_dgr, by stage of the flow
+
+export DESIGN_NAME = aquifer_dgr
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Libraries at the slow corner (SS, 0.63 V, 100 C)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+export LIB_FILES = $(foreach vt,RVT LVT SLVT, \
+  $(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+export ADDITIONAL_LIBS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells that repair may not add; flops stay on LVT and RVT
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export CORE_WIDTH = 262.0
+export CORE_HEIGHT = 197.0
+export CORE_UTILIZATION_TARGET = 62
+export KEEP_OUT_AREA = 0 0 40 40
+export KEEP_OUT_LAYERS = M1 M2 M3 M4
+
+# Macros
+export MACRO_CHANNEL = 12.0
+export MACRO_PAIR_GAP = 4.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export MACRO_KEEP_OUT_GAP = 6.0
+
+# Pins, as shares of the core height on the west and east edges
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_FILL_RANGE = 0.23 0.56
+export PIN_VIS_RANGE = 0.56 0.76
+export PIN_PRED_RANGE = 0.51 0.81
+
+# Power grid
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PDN_RAIL_WIDTH = 0.018
+export PDN_M8_WIDTH = 0.12
+export PDN_M8_PITCH = 5.4
+export PDN_M9_WIDTH = 0.4
+export PDN_M9_PITCH = 8.0
+export PDN_MACRO_STRAP_WIDTH = 0.312
+export PDN_MACRO_STRAP_PITCH = 6.0
+
+# Scan
+export SCAN_CHAINS = 16
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.70
+export TNS_END_PERCENT = 100
