@@ -198,7 +198,9 @@ at once. The port takes a request at the first ``cfg_clk`` edge at which it is
 idle and ``cfg_req`` is high. ``cfg_ack`` is high for exactly one cycle per
 request, with ``cfg_rdata`` and ``cfg_err`` valid in that cycle. ``cfg_err`` set
 means that the access was not performed (for a read, ``cfg_rdata`` is zero).
-An access takes about 6 ``cfg_clk`` cycles from request to acknowledge.
+At the stated clock rates the host samples ``cfg_ack`` 4 ``cfg_clk`` edges after the
+port takes the request, and the port can take the next request 6 edges after
+the previous one.
 
 Registers
 ---------
@@ -318,7 +320,8 @@ Where requests meet
    * - access in flight when the core enters reset
      - performed if the core took it before its reset, otherwise refused; the answer is never lost
    * - access in flight when ``cfg_rst_n`` falls
-     - may have been performed; it is not acknowledged
+     - may have been performed; it is acknowledged only if its answer arrives
+       in the 2 or 3 edges before the ``cfg_clk`` side's synchronized reset
    * - visibility or fill transfer during a core reset
      - none: ``vis_ready`` and ``fill_ready`` are low
    * - record or beat offered in the first cycle after ``core_rst_n`` rises

@@ -516,7 +516,8 @@ and it answers every request that it sees in reset with an error.
 A ``cfg_clk`` reset alone returns the ``cfg_clk`` side to idle with ``cfg_ack``
 low. The request level falls, and the core side returns to idle when it sees
 it fall. An access that the core performed before it saw the request fall
-stays performed, but is not acknowledged.
+stays performed. It is acknowledged only if its answer reaches the
+``cfg_clk`` side before that side's synchronized reset.
 
 SRAM contents are not reset.
 

@@ -1,0 +1,134 @@
+aquifer_dgr design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it,
+against the block requirements and the locked limits. Each finding below
+names the case that fails, the fix taken into the plan, and the test or run
+that covers it. Rows R1 to R12 come from the first review and R13 from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 8 25 22 20
+
+   * - id
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - A core reset corrupts a register-port answer in flight
+     - high
+     - A refused write has its acknowledge and error raised. The core resets
+       one edge after the ``cfg_clk`` side samples the acknowledge, clears the
+       error, and the host reads success for a write that was not done.
+     - The core's half of the handshake keeps acknowledge, error and read
+       data until it sees the request fall, and answers every request that
+       it sees in reset with an error.
+     - Testbench run ``core_reset``: a core reset at each cycle of a read and
+       a write crossing, checking that no refused access reports success.
+   * - R2
+     - A core reset alone misaligns both input streams
+     - high
+     - A reset after fill beat 199 leaves the source offering beat 200, which
+       the tile would take as beat 0 of the next tile.
+     - ``fill_last`` and a ``last`` bit in each record; the sources restart at a
+       tile and batch boundary after a core reset; a marker that disagrees
+       with the count sets a sticky status error.
+     - Testbench runs ``core_reset`` (restart at boundaries, clean result) and
+       ``markers`` (misplaced markers set the status errors).
+   * - R3
+     - The CORDIC input has no headroom
+     - medium
+     - With I = Q at full scale, iteration 0 doubles y, which wraps. A
+       half-turn pre-rotation of the most negative value wraps to itself.
+     - The lane sum is rounded and saturated to 26 bits, two below the 28-bit
+       CORDIC width, which holds the growth of K times the square root of 2.
+     - Model unit tests at full scale in every quadrant; testbench run
+       ``fullscale``, bit-exact.
+   * - R4
+     - The issue time after the last fill beat depends on earlier visibilities
+     - medium
+     - The tile's last word waits 0 to 3 cycles for an idle bank, so the
+       first read of a pass moves with earlier positions.
+     - The scheduler counts ``N_FILL = 16`` edges from the acceptance of the
+       last beat.
+     - Testbench: exact output edge of every visibility in every run, with
+       random positions; model check that the last write precedes the first
+       read.
+   * - R5
+     - A table write is accepted while a start is queued
+     - medium
+     - Batch n+1 is queued with facet 0 loaded; a facet-table write commits and
+       n+1 mixes old and new parameters.
+     - Table writes are refused with ``cfg_err`` while a batch runs or a start
+       is queued.
+     - Testbench run ``tables``.
+   * - R6
+     - The fill cannot sustain one beat every two cycles
+     - medium
+     - With one fill word per bank and the free status returning over two
+       stages, a repeating position pattern gives 1/3 beat per cycle.
+     - Two fill words per bank and a credit count at the west edge for
+       ``fill_ready``.
+     - Model fill-rate sweep over adversarial position patterns; testbench
+       run ``workload`` (figure 4.0).
+   * - R7
+     - A latency reserve contradicts a fixed latency
+     - medium
+     - A stage added after placement makes the latency 45, breaking the
+       specification, the testbench and the chip's delay line.
+     - The latency is fixed at 44, with the three stages above the minimum on
+       the known long paths.
+     - Testbench: exact latency on RTL and netlists.
+   * - R8
+     - The kernel tables sit inside the lane band
+     - medium
+     - The table pair covers part of the band planned for the lanes, which
+       was already short of area.
+     - The lanes stop under the tables and spread north on either side; the
+       band is re-derived from the first synthesis.
+     - Placement run: density map and layout picture; floorplan check in CI.
+   * - R9
+     - Register copies for fanout are merged by synthesis
+     - medium
+     - Sixteen copies of an alignment select have one input and are merged
+       into one flop with 512 loads.
+     - Keep attributes, synthesis keeping registers, dont_touch in the flow,
+       and the fanout script on the synthesized netlist too.
+     - Fanout script on the synthesized and final netlists.
+   * - R10
+     - The throughput goal rejected the one-lane build and its measurement
+       was loose
+     - high
+     - At one lane the workload reads 8.0 against a goal of 4.0; batches of
+       different size could read 2.0.
+     - The goal is the product of the figure and the lane count, at most 8;
+       the workload uses two identical batches.
+     - Sign-off goal on the ``workload`` run.
+   * - R11
+     - Sign-off's SRAM power is about four times the stated figures
+     - medium
+     - The stated powers are added to each macro's own clock-pin power.
+     - The grid is sized for the total that sign-off computes, SRAM clocks
+       are gated when idle, and SRAM figures are marked as estimates.
+     - Sign-off ``power`` and ``ir`` runs.
+   * - R12
+     - The size bar in the lock is twice the plan
+     - medium
+     - 168,000 cells would pass the size check, beyond the 110,000 that one
+       sign-off run fits.
+     - None in the limits, which are a ceiling. The first synthesis is
+       compared with 84,000 and 110,000 before ``ROW_LANES`` is set.
+     - Synthesis cell count per unit in the run records.
+   * - R13
+     - Records that arrive before their ``START`` have no batch boundary
+     - medium
+     - The source sends batch B and then batch C before B's ``START``. A tile
+       that accepts while entries are free puts C's records behind B's, and
+       C's ``START`` then waits for records that were already sent.
+     - ``vis_ready`` stays low until the ``START`` that owns the next records
+       has been accepted (interface document, Visibility port).
+     - Testbench run ``order``: records offered before their ``START``, with a
+       second batch directly behind the first.
