@@ -32,19 +32,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "aquifer_dgr_tb",
+    "files": [
+      "tb/aq_tb_model.sv",
+      "tb/aquifer_dgr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=fullscale",
+      "+test=edges",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_reset",
+      "+test=markers",
+      "+test=tables",
+      "+test=order",
+      "+test=workload"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/aquifer_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/aquifer_dgr_func.sdc"]},
-  "goal": {"figure": "lane_cycles_per_visibility_facet", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/aquifer_dgr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_visibility_facet",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

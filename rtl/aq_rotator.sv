@@ -1,0 +1,145 @@
+// Rotation unit, from the lane totals to the rotated term of a visibility.
+// The lane sum is rounded and saturated to Q4.22, turned by the quadrant in whole quarter turns,
+// and then by the residual angle in 20 CORDIC iterations, one a cycle. The gain correction
+// scales both parts by 1/K and rounds them to Q8.24 at E42.
+module aq_rotator (
+  input  logic        clk,
+  input  logic [39:0] lane0_re_e16,
+  input  logic [39:0] lane0_im_e16,
+  input  logic [39:0] lane1_re_e16,
+  input  logic [39:0] lane1_im_e16,
+  input  logic [1:0]  quadrant_e17,
+  input  logic [29:0] residual_e17,
+  output logic [31:0] term_i_e42,
+  output logic [31:0] term_q_e42
+);
+
+  // sat(rne(sum, 8), 26)
+  function automatic logic [25:0] to_input(logic [37:0] sum);
+    logic        round_up;
+    logic [30:0] rounded;
+    round_up = sum[7] && (sum[6:0] != 7'd0 || sum[8]);
+    rounded = {sum[37], sum[37:8]} + 31'(round_up);
+    if (rounded[30:25] != {6{rounded[30]}}) begin
+      to_input = {rounded[30], {25{!rounded[30]}}};
+    end else begin
+      to_input = rounded[25:0];
+    end
+  endfunction
+
+  // lane sum
+  // Each lane total needs 37 bits and the sum 38, so the top bits of the accumulators are dropped.
+  logic [37:0] sum_re_e17;
+  logic [37:0] sum_im_e17;
+
+  always_ff @(posedge clk) begin
+    sum_re_e17 <= lane0_re_e16[37:0] + lane1_re_e16[37:0];
+    sum_im_e17 <= lane0_im_e16[37:0] + lane1_im_e16[37:0];
+  end
+
+  // rotation input and quadrant decode
+  // q = 1 gives (-im, re), q = 2 gives (-re, -im) and q = 3 gives (im, -re).
+  // The swap of each part is registered in two copies, one for each half of the word.
+  logic signed [25:0] input_re_e18;
+  logic signed [25:0] input_im_e18;
+  (* keep *) logic    swap_x_e18 [2];
+  (* keep *) logic    swap_y_e18 [2];
+  logic               negate_x_e18;
+  logic               negate_y_e18;
+  logic [29:0]        residual_e18;
+
+  always_ff @(posedge clk) begin
+    input_re_e18 <= to_input(sum_re_e17);
+    input_im_e18 <= to_input(sum_im_e17);
+    for (int copy = 0; copy < 2; copy++) begin
+      swap_x_e18[copy] <= quadrant_e17[0];
+      swap_y_e18[copy] <= quadrant_e17[0];
+    end
+    negate_x_e18 <= quadrant_e17[0] ^ quadrant_e17[1];
+    negate_y_e18 <= quadrant_e17[1];
+    residual_e18 <= residual_e17;
+  end
+
+  // quadrant pre-rotation
+  logic signed [25:0] source_x;
+  logic signed [25:0] source_y;
+
+  assign source_x[12:0] = swap_x_e18[0] ? input_im_e18[12:0] : input_re_e18[12:0];
+  assign source_x[25:13] = swap_x_e18[1] ? input_im_e18[25:13] : input_re_e18[25:13];
+  assign source_y[12:0] = swap_y_e18[0] ? input_re_e18[12:0] : input_im_e18[12:0];
+  assign source_y[25:13] = swap_y_e18[1] ? input_re_e18[25:13] : input_im_e18[25:13];
+
+  logic signed [27:0] x_e19;
+  logic signed [27:0] y_e19;
+  logic [29:0]        angle_e19;
+  (* keep *) logic    clockwise_e19 [5];
+
+  always_ff @(posedge clk) begin
+    x_e19 <= (28'(source_x) ^ {28{negate_x_e18}}) + 28'(negate_x_e18);
+    y_e19 <= (28'(source_y) ^ {28{negate_y_e18}}) + 28'(negate_y_e18);
+    angle_e19 <= residual_e18;
+    for (int copy = 0; copy < 5; copy++) begin
+      clockwise_e19[copy] <= residual_e18[29];
+    end
+  end
+
+  // iterations
+  // The residual is at most 1/8 turn, and from the third iteration on |z| after iteration k is
+  // below 2^(30-k) units of 2^-32 turn, so the angle is carried one bit narrower each time.
+  logic signed [27:0] x [21];
+  logic signed [27:0] y [21];
+  logic [29:0]        angle [21];
+  logic [4:0]         clockwise [21];
+
+  assign x[0] = x_e19;
+  assign y[0] = y_e19;
+  assign angle[0] = angle_e19;
+  assign clockwise[0] = {clockwise_e19[4], clockwise_e19[3], clockwise_e19[2], clockwise_e19[1], clockwise_e19[0]};
+
+  localparam int ANGLES [20] = '{
+    536870912, 316933406, 167458907, 85004756, 42667331,
+    21354465, 10679838, 5340245, 2670163, 1335087,
+    667544, 333772, 166886, 83443, 41722,
+    20861, 10430, 5215, 2608, 1304
+  };
+
+  for (genvar k = 0; k < 20; k++) begin : gen_iteration
+    localparam int IN_WIDTH = k < 3 ? 30 : 32 - k;
+    localparam int OUT_WIDTH = k < 2 ? 30 : 31 - k;
+
+    logic [OUT_WIDTH-1:0] angle_next;
+
+    aq_cordic_stage #(
+      .STAGE          (k),
+      .ANGLE          (ANGLES[k]),
+      .ANGLE_IN_WIDTH (IN_WIDTH),
+      .ANGLE_OUT_WIDTH(OUT_WIDTH)
+    ) stage (
+      .clk          (clk),
+      .x_in         (x[k]),
+      .y_in         (y[k]),
+      .angle_in     (angle[k][IN_WIDTH-1:0]),
+      .clockwise_in (clockwise[k]),
+      .x_out        (x[k+1]),
+      .y_out        (y[k+1]),
+      .angle_out    (angle_next),
+      .clockwise_out(clockwise[k+1])
+    );
+
+    assign angle[k+1] = 30'($signed(angle_next));
+  end
+
+  // gain correction
+  aq_gain gain_i (
+    .clk       (clk),
+    .value_e39 (x[20]),
+    .result_e42(term_i_e42)
+  );
+
+  aq_gain gain_q (
+    .clk       (clk),
+    .value_e39 (y[20]),
+    .result_e42(term_q_e42)
+  );
+
+endmodule

@@ -1,0 +1,1948 @@
+// Self-checking top-level testbench of aquifer_dgr
+module aquifer_dgr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import aq_tb_model::*;
+
+  localparam real CORE_DRIVE_NS = 0.06;
+  localparam real CFG_HALF_NS = 2.0;
+  localparam real CFG_PHASE_NS = 1.373;
+  localparam real CFG_DRIVE_NS = 0.3;
+
+  localparam int EXPECT_OK = 0;
+  localparam int EXPECT_ERR = 1;
+  localparam int EXPECT_ANY = 2;
+
+  localparam int TILE_RANDOM = 0;
+  localparam int TILE_CONSTANT = 1;
+  localparam int TILE_FULLSCALE = 2;
+  localparam int TILE_FILE = 3;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic vis_valid = 1'b0;
+  logic vis_ready;
+  logic [63:0] vis_data = '0;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic fill_last = 1'b0;
+  logic [255:0] fill_data = '0;
+  logic pred_valid;
+  logic [63:0] pred_data;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [11:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic cfg_err;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  aquifer_dgr dut (
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .vis_valid (vis_valid),
+    .vis_ready (vis_ready),
+    .vis_data (vis_data),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_last (fill_last),
+    .fill_data (fill_data),
+    .pred_valid (pred_valid),
+    .pred_data (pred_data),
+    .cfg_clk (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req (cfg_req),
+    .cfg_we (cfg_we),
+    .cfg_addr (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .cfg_err (cfg_err),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run settings, clocks and error log
+
+  string test_name = "smoke";
+  int seed = 1;
+  real core_period_ns = 0.709;
+  longint watchdog_edges = 400000;
+
+  longint core_edge = 0;
+  longint cfg_edge = 0;
+  int error_count = 0;
+  string first_error = "";
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) first_error = $sformatf("core edge %0d: %s", core_edge, message);
+    if (error_count <= 40) $display("ERROR core edge %0d cfg edge %0d: %s", core_edge, cfg_edge, message);
+  endfunction
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (core_period_ns < 0.1 || core_period_ns > 100.0) begin
+      $display("ERROR: period_ns %f out of range", core_period_ns);
+      core_period_ns = 0.709;
+      error_count++;
+    end
+    high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    #(0.5);
+    forever begin
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+      #(core_period_ns - high_ns);
+    end
+  end
+
+  initial begin
+    #(CFG_PHASE_NS);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_HALF_NS);
+      cfg_clk = 1'b0;
+      #(CFG_HALF_NS);
+    end
+  end
+
+  // stimulus randomness, independent of the simulator's generator
+  Sequence stimulus = new(0);
+
+  // source stalls and idle data draw from their own sequence, so the stimulus does not follow the design's timing
+  Sequence idle = new(0);
+
+  function automatic int unsigned random_word();
+    longint unsigned value;
+    value = stimulus.next();
+    return value[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stimulus.range(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return stimulus.range(0, 99) < percent;
+  endfunction
+
+  function automatic longint unsigned noise();
+    return idle.next();
+  endfunction
+
+  function automatic bit stall(int percent);
+    return idle.range(0, 99) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard state, reset with the core
+
+  class Batch;
+    int length;
+    int facets;
+    int first_record;
+    int first_pass;
+    int outputs_left;
+    int outputs_seen = 0;
+    bit dropped = 0;
+    longint first_output_edge = -1;
+    longint last_output_edge = -1;
+    longint sum_i [];
+    longint sum_q [];
+    bit has_reference = 0;
+    logic [63:0] reference [$];
+  endclass
+
+  class Expected;
+    longint edge_number;
+    logic [63:0] data;
+    Batch batch;
+    int index;
+    bit optional = 0;
+  endclass
+
+  Batch batches [$];
+  int pass_batch [$];
+  int pass_facet [$];
+  longint pass_edges [$];
+  int records_planned = 0;
+  logic [63:0] records [$];
+  longint record_edges [$];
+  int records_marked = 0;
+  Tile tiles [$];
+  longint tile_first_edges [$];
+  longint tile_last_edges [$];
+  int beat_index = 0;
+  int slots_checked = 0;
+  Expected expected [$];
+  bit expect_record_error = 0;
+  bit expect_fill_error = 0;
+  int outputs_checked = 0;
+  int start_pending_length = 0;
+
+  // register model
+  logic [95:0] kernel_u_model [256];
+  logic [95:0] kernel_v_model [256];
+  bit kernel_u_known [256];
+  bit kernel_v_known [256];
+  logic [255:0] facet_model [64];
+  bit facet_known [64];
+  logic [31:0] staging_model [8];
+
+  function automatic Batch batch_of_pass(int pass);
+    return batches[pass_batch[pass]];
+  endfunction
+
+  function automatic void scoreboard_reset(longint first_low_edge);
+    Expected kept [$];
+    foreach (batches[b]) batches[b].dropped = 1;
+    batches.delete();
+    pass_batch.delete();
+    pass_facet.delete();
+    pass_edges.delete();
+    records_planned = 0;
+    records.delete();
+    record_edges.delete();
+    records_marked = 0;
+    tiles.delete();
+    tile_first_edges.delete();
+    tile_last_edges.delete();
+    beat_index = 0;
+    slots_checked = 0;
+    expect_record_error = 0;
+    expect_fill_error = 0;
+
+    // outputs loaded before the reset takes hold still leave, and the third one may or may not
+    foreach (expected[k]) begin
+      if (expected[k].edge_number <= first_low_edge + 1) kept.push_back(expected[k]);
+      else if (expected[k].edge_number == first_low_edge + 2) begin
+        expected[k].optional = 1;
+        kept.push_back(expected[k]);
+      end
+    end
+    expected = kept;
+  endfunction
+
+  function automatic void add_batch(int length, int facets);
+    Batch batch;
+    batch = new;
+    batch.length = length;
+    batch.facets = facets;
+    batch.first_record = records_planned;
+    batch.first_pass = pass_batch.size();
+    batch.outputs_left = length;
+    batch.sum_i = new[length];
+    batch.sum_q = new[length];
+    for (int f = 0; f < facets; f++) begin
+      pass_batch.push_back(batches.size());
+      pass_facet.push_back(f);
+    end
+    records_planned += length;
+    batches.push_back(batch);
+  endfunction
+
+  function automatic void record_accepted(logic [63:0] data);
+    records.push_back(data);
+    record_edges.push_back(core_edge);
+    if (records.size() > records_planned + start_pending_length)
+      fail($sformatf("record %0d accepted with no START for it", records.size() - 1));
+  endfunction
+
+  function automatic void beat_accepted(logic [255:0] data, logic last);
+    if (beat_index == 0) begin
+      Tile tile;
+      tile = new;
+      tiles.push_back(tile);
+      tile_first_edges.push_back(core_edge);
+    end
+    tiles[tiles.size() - 1].put_beat(beat_index, data);
+    if (last !== (beat_index == TILE_BEATS - 1)) expect_fill_error = 1;
+    beat_index++;
+    if (beat_index == TILE_BEATS) begin
+      tile_last_edges.push_back(core_edge);
+      beat_index = 0;
+    end
+  endfunction
+
+  // terms of one pass, and the outputs after the batch's last facet
+  function automatic void run_pass(int pass, longint start_edge);
+    Batch batch;
+    int facet;
+    logic [63:0] record;
+    longint i_term;
+    longint q_term;
+    Expected entry;
+    batch = batch_of_pass(pass);
+    facet = pass_facet[pass];
+    if (!facet_known[facet]) fail($sformatf("bench error: facet %0d used before it was written", facet));
+    for (int i = 0; i < batch.length; i++) begin
+      record = records[batch.first_record + i];
+      if (!kernel_u_known[record[7:0]] || !kernel_v_known[record[27:20]])
+        fail($sformatf("bench error: kernel phase %0d/%0d used before it was written", record[7:0], record[27:20]));
+      if (!Reference::facet_term(record, facet_model[facet], kernel_u_model[record[7:0]], kernel_v_model[record[27:20]],
+                      tiles[pass], i_term, q_term))
+        fail($sformatf("reference model left its stated widths: pass %0d record %h", pass, record));
+      if (facet == 0) begin
+        batch.sum_i[i] = i_term;
+        batch.sum_q[i] = q_term;
+      end else begin
+        batch.sum_i[i] = Reference::accumulate(batch.sum_i[i], i_term);
+        batch.sum_q[i] = Reference::accumulate(batch.sum_q[i], q_term);
+      end
+      if (facet == batch.facets - 1) begin
+        entry = new;
+        entry.edge_number = start_edge + 4 * i + LATENCY + 1;
+        entry.data = {batch.sum_q[i][31:0], batch.sum_i[i][31:0]};
+        entry.batch = batch;
+        entry.index = i;
+        expected.push_back(entry);
+      end
+    end
+    tiles[pass] = null;
+  endfunction
+
+  // the next batch's record i may only be taken after the last pass read entry i
+  function automatic void check_record_timing(int batch_index);
+    Batch batch;
+    Batch previous;
+    longint last_pass_edge;
+    int shared;
+    batch = batches[batch_index];
+    previous = batches[batch_index - 1];
+    last_pass_edge = pass_edges[previous.first_pass + previous.facets - 1];
+    shared = batch.length < previous.length ? batch.length : previous.length;
+    for (int i = 0; i < shared; i++) begin
+      if (record_edges[batch.first_record + i] < last_pass_edge + 4 * i + 1)
+        fail($sformatf("record %0d of a batch taken at edge %0d, before the running batch read entry %0d at edge %0d",
+                       i, record_edges[batch.first_record + i], i, last_pass_edge + 4 * i));
+    end
+  endfunction
+
+  // every pass start that the accepted transfers determine
+  function automatic void advance();
+    int pass;
+    Batch batch;
+    Batch previous;
+    longint start_edge;
+    longint candidate;
+    forever begin
+      pass = pass_edges.size();
+      if (pass >= pass_batch.size()) break;
+      if (tile_last_edges.size() <= pass) break;
+      batch = batch_of_pass(pass);
+      if (pass_facet[pass] == 0 && records.size() < batch.first_record + batch.length) break;
+      start_edge = tile_last_edges[pass] + N_FILL;
+      if (pass > 0) begin
+        previous = batch_of_pass(pass - 1);
+        candidate = pass_edges[pass - 1] + 4 * previous.length;
+        if (candidate > start_edge) start_edge = candidate;
+      end
+      if (pass_facet[pass] == 0) begin
+        candidate = record_edges[batch.first_record + batch.length - 1] + N_RECORD;
+        if (candidate > start_edge) start_edge = candidate;
+      end
+      pass_edges.push_back(start_edge);
+      run_pass(pass, start_edge);
+      if (pass_facet[pass] == 0 && pass_batch[pass] > 0) check_record_timing(pass_batch[pass]);
+    end
+
+    // a tile may only load once its slot's earlier pass made its last read
+    while (slots_checked < tile_first_edges.size()) begin
+      int tile;
+      longint last_read;
+      tile = slots_checked;
+      if (tile >= 2) begin
+        if (pass_edges.size() <= tile - 2) break;
+        last_read = pass_edges[tile - 2] + 4 * (batch_of_pass(tile - 2).length - 1) + 7;
+        if (tile_first_edges[tile] < last_read)
+          fail($sformatf("tile %0d started at edge %0d, before pass %0d's last grid read at edge %0d",
+                         tile, tile_first_edges[tile], tile - 2, last_read));
+      end
+      slots_checked++;
+    end
+
+    // record markers
+    while (records_marked < records.size()) begin
+      int owner;
+      int index;
+      owner = -1;
+      foreach (batches[b]) begin
+        if (records_marked >= batches[b].first_record && records_marked < batches[b].first_record + batches[b].length)
+          owner = b;
+      end
+      if (owner < 0) break;
+      index = records_marked - batches[owner].first_record;
+      if (records[records_marked][63] !== (index == batches[owner].length - 1)) expect_record_error = 1;
+      records_marked++;
+    end
+  endfunction
+
+  function automatic void check_output();
+    Expected entry;
+    if (pred_valid === 1'b1) begin
+      if (expected.size() > 0 && expected[0].edge_number == core_edge) begin
+        entry = expected.pop_front();
+        if (pred_data !== entry.data)
+          fail($sformatf("visibility %0d: pred_data %h, expected %h at edge %0d", entry.index, pred_data, entry.data,
+                         core_edge));
+        if (entry.batch.has_reference && pred_data !== entry.batch.reference[entry.index])
+          fail($sformatf("visibility %0d: pred_data %h, reference model vectors give %h", entry.index, pred_data,
+                         entry.batch.reference[entry.index]));
+        entry.batch.outputs_left--;
+        entry.batch.outputs_seen++;
+        if (entry.batch.first_output_edge < 0) entry.batch.first_output_edge = core_edge;
+        entry.batch.last_output_edge = core_edge;
+        outputs_checked++;
+      end else if (expected.size() > 0) begin
+        fail($sformatf("unexpected output %h at edge %0d; next expected is visibility %0d, %h at edge %0d",
+                       pred_data, core_edge, expected[0].index, expected[0].data, expected[0].edge_number));
+      end else begin
+        fail($sformatf("unexpected output %h at edge %0d; none is due", pred_data, core_edge));
+      end
+    end
+    while (expected.size() > 0 && expected[0].edge_number <= core_edge) begin
+      entry = expected.pop_front();
+      if (!entry.optional)
+        fail($sformatf("missing output: visibility %0d, %h due at edge %0d", entry.index, entry.data,
+                       entry.edge_number));
+      entry.batch.outputs_left--;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock edge monitor
+
+  bit core_armed = 0;
+  bit core_pin_low = 0;
+  longint core_reset_edge = -1;
+  longint core_quiet_from = 0;
+  longint core_quiet_to = -1;
+  longint core_drop_until = -1;
+  int core_resets = 0;
+  bit vis_taken = 0;
+  bit fill_taken = 0;
+
+  function automatic void core_monitor();
+    if (core_rst_n === 1'b0) begin
+      if (!core_pin_low) begin
+        core_pin_low = 1;
+        core_reset_edge = core_edge;
+        core_quiet_from = core_edge + 3;
+        core_quiet_to = 64'h7FFF_FFFF_FFFF_FFFF;
+        core_drop_until = core_edge + 2;
+        core_resets++;
+        scoreboard_reset(core_edge);
+      end
+    end else if (core_pin_low) begin
+      core_pin_low = 0;
+      core_quiet_to = core_edge + 2;
+    end
+    if (!core_armed && core_reset_edge >= 0 && core_edge >= core_reset_edge + 3) core_armed = 1;
+
+    vis_taken = vis_valid && vis_ready === 1'b1;
+    fill_taken = fill_valid && fill_ready === 1'b1;
+    if (!core_armed) return;
+
+    if (core_edge >= core_quiet_from && core_edge <= core_quiet_to) begin
+      if (vis_ready !== 1'b0) fail("vis_ready not low in or just after a core reset");
+      if (fill_ready !== 1'b0) fail("fill_ready not low in or just after a core reset");
+      if (pred_valid !== 1'b0) fail("pred_valid not low in or just after a core reset");
+    end
+    if ($isunknown({vis_ready, fill_ready, pred_valid})) fail("unknown value on vis_ready, fill_ready or pred_valid");
+    if (pred_valid !== 1'b1 && pred_data !== 64'd0) fail($sformatf("pred_data %h while pred_valid is low", pred_data));
+
+    check_output();
+    if (core_edge > core_drop_until) begin
+      if (vis_taken) record_accepted(vis_data);
+      if (fill_taken) beat_accepted(fill_data, fill_last);
+    end
+    advance();
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_monitor();
+    if (core_edge == watchdog_edges) begin
+      fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, core_edge));
+      report();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Visibility and fill sources
+
+  typedef struct {
+    int kind;
+    longint unsigned key;
+    int file_base;
+    int extra_last;
+    bit drop_last;
+  } tile_spec_t;
+
+  class Plan;
+    int length;
+    int facets;
+    logic [63:0] records [$];
+    tile_spec_t tiles [$];
+    bit has_reference = 0;
+    logic [63:0] reference [$];
+  endclass
+
+  logic [63:0] vis_queue [$];
+  tile_spec_t fill_queue [$];
+  int fill_beat = 0;
+  int vis_stall_percent = 0;
+  int fill_stall_percent = 0;
+  logic [255:0] file_tiles [32768];
+
+  function automatic logic [255:0] tile_beat(tile_spec_t spec, int beat);
+    logic [255:0] data;
+    longint unsigned bits;
+    data = '0;
+    case (spec.kind)
+      TILE_FILE: data = file_tiles[spec.file_base + beat];
+      TILE_CONSTANT: for (int c = 0; c < 8; c++) data[32 * c +: 32] = spec.key[31:0];
+      TILE_FULLSCALE: begin
+        bits = Reference::mix64(spec.key ^ (longint'(beat) << 20));
+        for (int h = 0; h < 16; h++) data[16 * h +: 16] = bits[h] ? 16'h7FFF : 16'h8000;
+      end
+      default: for (int k = 0; k < 4; k++) data[64 * k +: 64] = Reference::mix64(spec.key ^ (longint'(beat) << 8) ^ longint'(k));
+    endcase
+    return data;
+  endfunction
+
+  function automatic logic tile_marker(tile_spec_t spec, int beat);
+    if (beat == TILE_BEATS - 1) return !spec.drop_last;
+    return beat == spec.extra_last;
+  endfunction
+
+  function automatic void flush_sources();
+    vis_queue.delete();
+    fill_queue.delete();
+    fill_beat = 0;
+    vis_valid = 1'b0;
+    fill_valid = 1'b0;
+  endfunction
+
+  function automatic void drive_sources();
+    longint unsigned junk;
+    if (vis_valid && vis_taken) begin
+      if (vis_queue.size() > 0) void'(vis_queue.pop_front());
+      vis_valid = 1'b0;
+    end
+    if (!vis_valid && vis_queue.size() > 0 && !stall(vis_stall_percent)) begin
+      vis_valid = 1'b1;
+      vis_data = vis_queue[0];
+    end
+    if (!vis_valid) vis_data = noise();
+
+    if (fill_valid && fill_taken) begin
+      fill_beat++;
+      if (fill_beat == TILE_BEATS) begin
+        if (fill_queue.size() > 0) void'(fill_queue.pop_front());
+        fill_beat = 0;
+      end
+      fill_valid = 1'b0;
+    end
+    if (!fill_valid && fill_queue.size() > 0 && !stall(fill_stall_percent)) begin
+      fill_valid = 1'b1;
+      fill_data = tile_beat(fill_queue[0], fill_beat);
+      fill_last = tile_marker(fill_queue[0], fill_beat);
+    end
+    if (!fill_valid) begin
+      for (int k = 0; k < 4; k++) fill_data[64 * k +: 64] = noise();
+      junk = noise();
+      fill_last = junk[0];
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(CORE_DRIVE_NS);
+    drive_sources();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port: host and monitor
+
+  bit cfg_armed = 0;
+  bit cfg_pin_low = 0;
+  longint cfg_reset_edge = -1;
+  longint cfg_quiet_from = 0;
+  longint cfg_quiet_to = -1;
+  bit previous_ack = 0;
+  bit host_waiting = 0;
+  bit host_answered = 0;
+  bit host_abandon = 0;
+  logic [31:0] host_rdata;
+  bit host_err;
+  int host_raises = 0;
+  longint host_raise_core_edge = 0;
+  longint host_answer_core_edge = 0;
+  longint host_answer_cfg_edge = 0;
+  longint last_take_edge = -100;
+  bit take_unknown = 1;
+  realtime host_free_time = -1.0;
+  int accesses = 0;
+
+  function automatic void cfg_monitor();
+    if (cfg_rst_n === 1'b0) begin
+      if (!cfg_pin_low) begin
+        cfg_pin_low = 1;
+        cfg_reset_edge = cfg_edge;
+        cfg_quiet_from = cfg_edge + 3;
+        cfg_quiet_to = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end else if (cfg_pin_low) begin
+      cfg_pin_low = 0;
+      cfg_quiet_to = cfg_edge + 2;
+    end
+    if (!cfg_armed && cfg_reset_edge >= 0 && cfg_edge >= cfg_reset_edge + 3) cfg_armed = 1;
+    if (!cfg_armed) return;
+
+    if ($isunknown({cfg_ack, cfg_err, cfg_rdata})) fail("unknown value on cfg_ack, cfg_err or cfg_rdata");
+    if (cfg_ack !== 1'b1 && (cfg_rdata !== 32'd0 || cfg_err !== 1'b0))
+      fail($sformatf("cfg_rdata %h, cfg_err %b outside a cfg_ack cycle", cfg_rdata, cfg_err));
+    if (cfg_ack === 1'b1 && cfg_edge >= cfg_quiet_from && cfg_edge <= cfg_quiet_to)
+      fail("cfg_ack in or just after a cfg reset");
+    if (cfg_ack === 1'b1 && previous_ack) fail("cfg_ack high for two cycles");
+    if (cfg_ack === 1'b1) begin
+      if (host_waiting && !host_answered) begin
+        host_answered = 1;
+        host_rdata = cfg_rdata;
+        host_err = cfg_err;
+        host_answer_core_edge = core_edge;
+        host_answer_cfg_edge = cfg_edge;
+      end else if (!(cfg_reset_edge >= 0 && cfg_edge >= cfg_reset_edge && cfg_edge <= cfg_reset_edge + 2)) begin
+        fail("cfg_ack with no request outstanding");
+      end
+    end
+    previous_ack = cfg_ack === 1'b1;
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    cfg_edge++;
+    cfg_monitor();
+  end
+
+  function automatic bit must_refuse(bit write, logic [11:0] address);
+    if (!write) return address > ADDR_STATUS;
+    if (address == ADDR_ID) return 1;
+    if (address == ADDR_START || address == ADDR_STATUS) return 0;
+    if (address < BASE_KERNEL_U || address >= 12'hE00) return 1;
+    if (address < BASE_FACET && address[1:0] == 2'd3) return 1;
+    return 0;
+  endfunction
+
+  function automatic void table_write(logic [11:0] address, logic [31:0] data);
+    if (address >= BASE_FACET) begin
+      staging_model[address[2:0]] = data;
+      if (address[2:0] == 3'd7) begin
+        for (int p = 0; p < 8; p++) facet_model[address[8:3]][32 * p +: 32] = staging_model[p];
+        facet_known[address[8:3]] = 1;
+      end
+    end else begin
+      staging_model[address[1:0]] = data;
+      if (address[1:0] == 2'd2) begin
+        if (address < BASE_KERNEL_V) begin
+          kernel_u_model[address[9:2]] = {staging_model[2], staging_model[1], staging_model[0]};
+          kernel_u_known[address[9:2]] = 1;
+        end else begin
+          kernel_v_model[address[9:2]] = {staging_model[2], staging_model[1], staging_model[0]};
+          kernel_v_known[address[9:2]] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // checks that hold for every answer, and the effect of a performed write
+  function automatic void register_effect(bit write, logic [11:0] address, logic [31:0] data,
+                                          logic [31:0] read_data, bit error);
+    accesses++;
+    if (must_refuse(write, address) && !error)
+      fail($sformatf("%s of address %h not refused", write ? "write" : "read", address));
+    if (!write && error && read_data !== 32'd0)
+      fail($sformatf("refused read of %h returned %h", address, read_data));
+    if (!write && !error) begin
+      if (address == ADDR_ID && read_data !== ID_VALUE) fail($sformatf("ID read %h", read_data));
+      if (address == ADDR_START && read_data !== 32'd0) fail($sformatf("START read %h", read_data));
+      if (address == ADDR_STATUS && (read_data & ~32'h0000_0303) !== 32'd0)
+        fail($sformatf("STATUS read %h has bits outside 0, 1, 8, 9", read_data));
+    end
+    if (write && !error) begin
+      if (address == ADDR_START) add_batch(int'(data[8:0]) + 1, int'(data[21:16]) + 1);
+      else if (address == ADDR_STATUS) begin
+        if (data[8]) expect_record_error = 0;
+        if (data[9]) expect_fill_error = 0;
+      end else if (address >= BASE_KERNEL_U && address < 12'hE00) table_write(address, data);
+    end
+  endfunction
+
+  task automatic host_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output bit error, output bit answered);
+    int waited;
+    longint take_edge;
+    if ($realtime != host_free_time) begin
+      @(posedge cfg_clk);
+      #(CFG_DRIVE_NS);
+    end
+    take_edge = cfg_edge + 1;
+    if (take_edge < last_take_edge + 6) take_edge = last_take_edge + 6;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    host_waiting = 1;
+    host_answered = 0;
+    host_abandon = 0;
+    host_raise_core_edge = core_edge;
+    host_raises++;
+    if (write && address == ADDR_START) start_pending_length = int'(data[8:0]) + 1;
+    answered = 0;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      #(CFG_DRIVE_NS);
+      if (host_answered) begin
+        answered = 1;
+        break;
+      end
+      if (host_abandon) break;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no cfg_ack for the %s of address %h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    host_waiting = 0;
+    cfg_req = 1'b0;
+    cfg_we = noise() % 2;
+    cfg_addr = noise();
+    cfg_wdata = noise();
+    host_free_time = $realtime;
+    start_pending_length = 0;
+    read_data = answered ? host_rdata : 32'd0;
+    error = answered ? host_err : 1'b1;
+
+    // the port takes a request 6 edges after the previous one at the earliest, and answers 4 edges after
+    if (answered && !take_unknown && host_answer_cfg_edge != take_edge + 4)
+      fail($sformatf("cfg_ack at cfg edge %0d, expected %0d (request taken at %0d)", host_answer_cfg_edge,
+                     take_edge + 4, take_edge));
+    take_unknown = !answered;
+    last_take_edge = answered ? host_answer_cfg_edge - 4 : -100;
+    if (answered) register_effect(write, address, data, read_data, error);
+  endtask
+
+  // Every access goes through one host process. The simulator inlines tasks at each call, and this keeps
+  // the access code in one place, so the bench stays small and quick to build.
+  bit request_pending = 0;
+  int request_expect;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] reply_data;
+  bit reply_error;
+  bit reply_answered;
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      host_access(request_write, request_address, request_data, reply_data, reply_error, reply_answered);
+      if (reply_answered && request_expect == EXPECT_OK && reply_error)
+        fail($sformatf("%s of %h refused", request_write ? "write" : "read", request_address));
+      if (reply_answered && request_expect == EXPECT_ERR && !reply_error)
+        fail($sformatf("%s of %h not refused", request_write ? "write" : "read", request_address));
+      request_pending = 0;
+    end
+  end
+
+  task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit answered,
+                            input int expect_mode = EXPECT_ANY);
+    request_expect = expect_mode;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_pending = 1;
+    wait (!request_pending);
+    read_data = reply_data;
+    error = reply_error;
+    answered = reply_answered;
+  endtask
+
+  task automatic write_reg(logic [11:0] address, logic [31:0] data, int expect_mode, output bit error);
+    logic [31:0] read_data;
+    bit answered;
+    cfg_access(1, address, data, read_data, error, answered, expect_mode);
+  endtask
+
+  task automatic read_reg(logic [11:0] address, int expect_mode, output logic [31:0] read_data, output bit error);
+    bit answered;
+    cfg_access(0, address, 32'd0, read_data, error, answered, expect_mode);
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data);
+    bit error;
+    write_reg(address, data, EXPECT_OK, error);
+  endtask
+
+  task automatic write_refused(logic [11:0] address, logic [31:0] data);
+    bit error;
+    write_reg(address, data, EXPECT_ERR, error);
+  endtask
+
+  // STATUS with the given running bits and the error bits that the scoreboard expects
+  task automatic check_status(logic [31:0] running_bits);
+    logic [31:0] read_data;
+    logic [31:0] wanted;
+    bit error;
+    read_reg(ADDR_STATUS, EXPECT_OK, read_data, error);
+    wanted = running_bits | (32'(expect_fill_error) << 9) | (32'(expect_record_error) << 8);
+    if (!error && read_data !== wanted) fail($sformatf("STATUS %h, expected %h", read_data, wanted));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Waiting, resets and the end of a run
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+  endtask
+
+  task automatic cfg_wait(int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+    #(CFG_DRIVE_NS);
+  endtask
+
+  function automatic longint due_edge(Batch batch, int index);
+    foreach (expected[k]) if (expected[k].batch == batch && expected[k].index == index) return expected[k].edge_number;
+    return -1;
+  endfunction
+
+  function automatic bit batches_done();
+    foreach (batches[b]) if (batches[b].outputs_left > 0 && !batches[b].dropped) return 0;
+    return expected.size() == 0;
+  endfunction
+
+  task automatic wait_done(int limit);
+    int waited;
+    waited = 0;
+    while (!batches_done()) begin
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("batches not finished after %0d cycles: %0d batches, %0d passes, %0d of them issued, %0d records of %0d taken, %0d tiles loaded, %0d outputs due, %0d records and %0d tiles queued",
+                       limit, batches.size(), pass_batch.size(), pass_edges.size(), records.size(), records_planned,
+                       tile_last_edges.size(), expected.size(), vis_queue.size(), fill_queue.size()));
+        report();
+      end
+    end
+  endtask
+
+  task automatic wait_batch(Batch batch, int limit);
+    int waited;
+    waited = 0;
+    while (batch.outputs_left > 0 && !batch.dropped) begin
+      core_wait(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("batch not finished after %0d cycles", limit));
+        report();
+      end
+    end
+  endtask
+
+  // the pin is driven just after a core edge, so the reset window is exact
+  task automatic pulse_core_reset(int cycles, Plan restart = null);
+    if (start_pending_length != 0) fail("bench error: START in flight at a core reset");
+    core_rst_n = 1'b0;
+    flush_sources();
+    repeat (3) @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+
+    // The restarted sources offer their first record and beat while the core is still in reset. They wait
+    // three edges first, because the readies can still be high until the synchronized reset takes hold.
+    if (restart != null) begin
+      queue_records(restart);
+      queue_tiles(restart);
+    end
+    repeat (cycles - 3) @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_cfg_reset(int cycles);
+    cfg_rst_n = 1'b0;
+    host_abandon = 1;
+    cfg_req = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(CFG_DRIVE_NS);
+    cfg_rst_n = 1'b1;
+    host_free_time = $realtime;
+    take_unknown = 1;
+  endtask
+
+  function automatic void report();
+    $display("test %s: %0d outputs checked, %0d register accesses, %0d core resets, %0d core cycles",
+             test_name, outputs_checked, accesses, core_resets, core_edge);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first failure: %s", first_error);
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, error_count);
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    wait_done(200000);
+    core_wait(300);
+    if (expected.size() != 0) fail("outputs still due at the end");
+    if (vis_queue.size() != 0) fail($sformatf("%0d records never taken", vis_queue.size()));
+    if (fill_queue.size() != 0) fail($sformatf("%0d tiles never taken", fill_queue.size()));
+    if (records.size() > records_planned) fail("records taken beyond the started batches");
+    if (tiles.size() > pass_batch.size() + 2) fail("tiles taken beyond the slots that the passes free");
+    report();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tables and stimulus
+
+  int kernel_pool_u [$];
+  int kernel_pool_v [$];
+  int origin_u = 0;
+  int origin_v = 0;
+  int far_percent = 8;
+
+  function automatic logic [95:0] random_kernel_entry(int amplitude);
+    logic [95:0] entry;
+    for (int t = 0; t < 8; t++) entry[12 * t +: 12] = 12'(random_range(-amplitude, amplitude));
+    return entry;
+  endfunction
+
+  function automatic logic [255:0] make_facet(logic [31:0] cu, logic [31:0] cv, logic [31:0] cw,
+                                              int u0, int v0);
+    logic [255:0] entry;
+    entry[31:0] = cu;
+    entry[63:32] = cv;
+    entry[95:64] = cw;
+    entry[111:96] = 16'(u0);
+    entry[127:112] = 16'(v0);
+    for (int p = 4; p < 8; p++) entry[32 * p +: 32] = random_word();
+    return entry;
+  endfunction
+
+  task automatic program_kernel(bit table_v, int phase, logic [95:0] entry);
+    logic [11:0] base;
+    base = (table_v ? BASE_KERNEL_V : BASE_KERNEL_U) | 12'(phase << 2);
+    write_ok(base | 12'd1, entry[63:32]);
+    write_ok(base, entry[31:0]);
+    write_ok(base | 12'd2, entry[95:64]);
+  endtask
+
+  task automatic program_facet(int facet, logic [255:0] entry);
+    logic [11:0] base;
+    base = BASE_FACET | 12'(facet << 3);
+    for (int p = 6; p >= 0; p--) write_ok(base | 12'(p), entry[32 * p +: 32]);
+    write_ok(base | 12'd7, entry[255:224]);
+  endtask
+
+  task automatic setup_tables(int phases, int facets, int amplitude);
+    int phase;
+    origin_u = random_range(-1400, 1300);
+    origin_v = random_range(-1400, 1300);
+    kernel_pool_u.delete();
+    kernel_pool_v.delete();
+    while (kernel_pool_u.size() < phases) begin
+      phase = random_range(0, 255);
+      if (!kernel_u_known[phase]) begin
+        kernel_pool_u.push_back(phase);
+        program_kernel(0, phase, random_kernel_entry(chance(15) ? 2048 : amplitude));
+      end
+    end
+    while (kernel_pool_v.size() < phases) begin
+      phase = random_range(0, 255);
+      if (!kernel_v_known[phase]) begin
+        kernel_pool_v.push_back(phase);
+        program_kernel(1, phase, random_kernel_entry(chance(15) ? 2048 : amplitude));
+      end
+    end
+    for (int f = 0; f < facets; f++)
+      program_facet(f, make_facet(random_word(), random_word(), random_word(),
+                                  origin_u + random_range(-6, 6), origin_v + random_range(-6, 6)));
+  endtask
+
+  function automatic logic [19:0] coordinate(int cells, int phase);
+    return {12'(cells), 8'(phase)};
+  endfunction
+
+  function automatic int clamp_cells(int cells);
+    if (cells < -2048) return -2048;
+    if (cells > 2047) return 2047;
+    return cells;
+  endfunction
+
+  function automatic logic [63:0] random_record(bit last);
+    int column;
+    int row;
+    logic [19:0] u;
+    logic [19:0] v;
+    logic [19:0] w;
+    column = chance(far_percent) ? random_range(-400, 400) : random_range(-12, 70);
+    row = chance(far_percent) ? random_range(-400, 400) : random_range(-12, 70);
+    u = coordinate(clamp_cells(origin_u + 3 + column), kernel_pool_u[random_range(0, kernel_pool_u.size() - 1)]);
+    v = coordinate(clamp_cells(origin_v + 3 + row), kernel_pool_v[random_range(0, kernel_pool_v.size() - 1)]);
+    w = 20'(random_word());
+    return {last, 3'b000, w, v, u};
+  endfunction
+
+  function automatic tile_spec_t make_tile(int kind, longint unsigned key);
+    tile_spec_t spec;
+    spec.kind = kind;
+    spec.key = key;
+    spec.file_base = 0;
+    spec.extra_last = -1;
+    spec.drop_last = 0;
+    return spec;
+  endfunction
+
+  function automatic Plan random_plan(int length, int facets);
+    Plan plan;
+    longint unsigned key;
+    plan = new;
+    plan.length = length;
+    plan.facets = facets;
+    for (int i = 0; i < length; i++) plan.records.push_back(random_record(i == length - 1));
+    for (int f = 0; f < facets; f++) begin
+      key = {random_word(), random_word()};
+      plan.tiles.push_back(make_tile(chance(6) ? TILE_FULLSCALE : TILE_RANDOM, key));
+    end
+    return plan;
+  endfunction
+
+  function automatic void queue_records(Plan plan);
+    foreach (plan.records[i]) vis_queue.push_back(plan.records[i]);
+  endfunction
+
+  function automatic void queue_tiles(Plan plan);
+    foreach (plan.tiles[f]) fill_queue.push_back(plan.tiles[f]);
+  endfunction
+
+  task automatic start_plan(Plan plan, int expect_mode, output Batch batch);
+    logic [31:0] command;
+    bit error;
+    int known;
+    command = {random_word()} & 32'hFFC0_FE00;
+    command[8:0] = 9'(plan.length - 1);
+    command[21:16] = 6'(plan.facets - 1);
+    known = batches.size();
+    write_reg(ADDR_START, command, expect_mode, error);
+    batch = null;
+    if (!error && batches.size() == known + 1) begin
+      batch = batches[known];
+      batch.has_reference = plan.has_reference;
+      batch.reference = plan.reference;
+    end
+  endtask
+
+  task automatic run_plan(Plan plan);
+    Batch batch;
+    queue_records(plan);
+    queue_tiles(plan);
+    start_plan(plan, EXPECT_OK, batch);
+  endtask
+
+  task automatic reset_both_at_start();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_wait(8);
+    core_rst_n = 1'b1;
+    cfg_wait(8);
+    cfg_rst_n = 1'b1;
+    core_wait(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_smoke();
+    logic [31:0] read_data;
+    bit error;
+    setup_tables(6, 2, 600);
+    read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+    check_status(0);
+    run_plan(random_plan(4, 2));
+    wait_done(20000);
+    check_status(0);
+    model_vectors();
+  endtask
+
+  // the Python model's vectors, checked against our model and the design
+  logic [31:0] file_params [1];
+  logic [95:0] file_kernel_u [256];
+  logic [95:0] file_kernel_v [256];
+  logic [255:0] file_facets [64];
+  logic [63:0] file_records [512];
+  logic [63:0] file_expected [512];
+
+  // words that $readmemh did not overwrite keep this value
+  localparam logic [31:0] UNREAD = 32'hDEAD_BEEF;
+
+  task automatic model_vectors();
+    string names [7];
+    string folder;
+    int handle;
+    bit missing;
+    int length;
+    int facets;
+    Plan plan;
+    Tile file_tile_set [$];
+    longint sum_i;
+    longint sum_q;
+    longint i_term;
+    longint q_term;
+    bit used_u [256];
+    bit used_v [256];
+    int mismatches;
+    folder = "tests/cases/model/";
+    names = '{"params", "kernel_u", "kernel_v", "facets", "records", "tiles", "expected"};
+    missing = 0;
+    foreach (names[k]) begin
+      handle = $fopen({folder, names[k], ".memh"}, "r");
+      if (handle == 0) begin
+        fail($sformatf("model vectors missing: %s%s.memh", folder, names[k]));
+        missing = 1;
+      end else begin
+        $fclose(handle);
+      end
+    end
+    if (missing) return;
+
+    foreach (file_records[i]) file_records[i] = {2{UNREAD}};
+    foreach (file_expected[i]) file_expected[i] = {2{UNREAD}};
+    file_params[0] = UNREAD;
+    $readmemh({folder, "params.memh"}, file_params);
+    length = int'(file_params[0][31:16]) + 1;
+    facets = int'(file_params[0][15:0]) + 1;
+    if (file_params[0] === UNREAD || length > 512 || facets > 64) begin
+      fail($sformatf("model vectors: bad params %h", file_params[0]));
+      return;
+    end
+    $readmemh({folder, "kernel_u.memh"}, file_kernel_u);
+    $readmemh({folder, "kernel_v.memh"}, file_kernel_v);
+    $readmemh({folder, "facets.memh"}, file_facets);
+    $readmemh({folder, "records.memh"}, file_records);
+    $readmemh({folder, "expected.memh"}, file_expected);
+    foreach (file_tiles[n]) file_tiles[n] = {8{UNREAD}};
+    $readmemh({folder, "tiles.memh"}, file_tiles);
+    for (int i = 0; i < length; i++)
+      if (file_records[i] === {2{UNREAD}} || file_expected[i] === {2{UNREAD}}) begin
+        fail("model vectors: records or expected shorter than the batch");
+        return;
+      end
+    if (file_tiles[facets * TILE_BEATS - 1] === {8{UNREAD}}) begin
+      fail("model vectors: tiles shorter than the batch");
+      return;
+    end
+
+    // our model against the file
+    for (int f = 0; f < facets; f++) begin
+      Tile tile;
+      tile = new;
+      for (int n = 0; n < TILE_BEATS; n++) tile.put_beat(n, file_tiles[f * TILE_BEATS + n]);
+      file_tile_set.push_back(tile);
+    end
+    mismatches = 0;
+    for (int i = 0; i < length; i++) begin
+      for (int f = 0; f < facets; f++) begin
+        void'(Reference::facet_term(file_records[i], file_facets[f], file_kernel_u[file_records[i][7:0]],
+                         file_kernel_v[file_records[i][27:20]], file_tile_set[f], i_term, q_term));
+        if (f == 0) begin
+          sum_i = i_term;
+          sum_q = q_term;
+        end else begin
+          sum_i = Reference::accumulate(sum_i, i_term);
+          sum_q = Reference::accumulate(sum_q, q_term);
+        end
+      end
+      if ({sum_q[31:0], sum_i[31:0]} !== file_expected[i]) begin
+        mismatches++;
+        fail($sformatf("model vectors: visibility %0d, our model gives %h, the file %h", i,
+                       {sum_q[31:0], sum_i[31:0]}, file_expected[i]));
+      end
+    end
+    $display("model vectors: L %0d, F %0d, %0d of %0d visibilities differ from our model", length, facets,
+             mismatches, length);
+
+    // the design on the same batch
+    for (int i = 0; i < length; i++) begin
+      used_u[file_records[i][7:0]] = 1;
+      used_v[file_records[i][27:20]] = 1;
+    end
+    for (int p = 0; p < 256; p++) begin
+      if (used_u[p]) program_kernel(0, p, file_kernel_u[p]);
+      if (used_v[p]) program_kernel(1, p, file_kernel_v[p]);
+    end
+    for (int f = 0; f < facets; f++) program_facet(f, file_facets[f]);
+    plan = new;
+    plan.length = length;
+    plan.facets = facets;
+    for (int i = 0; i < length; i++) begin
+      plan.records.push_back(file_records[i]);
+      plan.reference.push_back(file_expected[i]);
+    end
+    plan.has_reference = 1;
+    for (int f = 0; f < facets; f++) begin
+      tile_spec_t spec;
+      spec = make_tile(TILE_FILE, 0);
+      spec.file_base = f * TILE_BEATS;
+      plan.tiles.push_back(spec);
+    end
+    run_plan(plan);
+    wait_done(100000);
+  endtask
+
+  task automatic test_random();
+    Plan plans [$];
+    Batch started [$];
+    Batch batch;
+    int shapes [$];
+    int most_facets;
+    int pick;
+    int temporary;
+
+    // batch shapes: the extremes first, then random ones, then shuffled
+    if (seed % 2 == 1) shapes = '{1, 1, 512, random_range(1, 2), random_range(2, 5), 64};
+    else shapes = '{1, 64, 512, 1, random_range(2, 30), 1};
+    repeat (3) begin
+      shapes.push_back(random_range(1, 40));
+      shapes.push_back(random_range(1, 6));
+    end
+    for (int k = shapes.size() / 2 - 1; k > 0; k--) begin
+      pick = random_range(0, k);
+      temporary = shapes[2 * k];
+      shapes[2 * k] = shapes[2 * pick];
+      shapes[2 * pick] = temporary;
+      temporary = shapes[2 * k + 1];
+      shapes[2 * k + 1] = shapes[2 * pick + 1];
+      shapes[2 * pick + 1] = temporary;
+    end
+    most_facets = 1;
+    for (int k = 0; k < shapes.size(); k += 2) if (shapes[k + 1] > most_facets) most_facets = shapes[k + 1];
+
+    setup_tables(12, most_facets, 600);
+    for (int k = 0; k < shapes.size(); k += 2) plans.push_back(random_plan(shapes[k], shapes[k + 1]));
+    $display("random batches (length x facets): %p", shapes);
+
+    // records are offered and tiles loaded ahead of their STARTs
+    foreach (plans[b]) begin
+      queue_records(plans[b]);
+      queue_tiles(plans[b]);
+    end
+    vis_stall_percent = random_range(0, 40);
+    fill_stall_percent = random_range(0, 40);
+
+    foreach (plans[b]) begin
+      if (b >= 2) wait_batch(started[b - 2], 200000);
+      if (chance(30)) begin
+        wait_done(200000);
+        if (chance(50)) begin
+          program_kernel(0, kernel_pool_u[random_range(0, kernel_pool_u.size() - 1)], random_kernel_entry(900));
+          program_facet(0, make_facet(random_word(), random_word(), random_word(), origin_u + random_range(-6, 6),
+                                      origin_v + random_range(-6, 6)));
+        end
+        check_status(0);
+      end
+      start_plan(plans[b], EXPECT_OK, batch);
+      started.push_back(batch);
+      if (chance(30)) begin
+        vis_stall_percent = random_range(0, 60);
+        fill_stall_percent = random_range(0, 60);
+      end
+    end
+    wait_done(200000);
+    check_status(0);
+  endtask
+
+  task automatic test_fullscale();
+    Plan plan;
+    logic [31:0] phases [16];
+    logic [95:0] entry;
+    int column;
+    int pu;
+    logic [19:0] w;
+    logic [19:0] v;
+    Batch batch;
+    Batch quadrant_batches [$];
+
+    // full-scale kernels, where -1.0 times -1.0 is the one weight that saturates
+    for (int t = 0; t < 8; t++) entry[12 * t +: 12] = 12'h800;
+    program_kernel(0, 0, entry);
+    program_kernel(1, 0, entry);
+    for (int t = 0; t < 8; t++) entry[12 * t +: 12] = 12'h7FF;
+    program_kernel(0, 1, entry);
+    program_kernel(1, 1, entry);
+    for (int t = 0; t < 8; t++) entry[12 * t +: 12] = t[0] ? 12'h7FF : 12'h800;
+    program_kernel(0, 2, entry);
+    program_kernel(1, 2, entry);
+    for (int t = 0; t < 8; t++) entry[12 * t +: 12] = (t == 3) ? 12'h800 : 12'h000;
+    program_kernel(0, 3, entry);
+    program_kernel(1, 128, random_kernel_entry(2048));
+
+    // The phase is v * cv + w * cw with cv = 1/8 turn per cell. The list hits every quadrant boundary.
+    phases = '{32'h4000_0000, 32'h0000_0000, 32'h1FFF_FFFF, 32'h2000_0000, 32'h3FFF_FFFF, 32'h5FFF_FFFF,
+               32'h6000_0000, 32'h7FFF_FFFF, 32'h8000_0000, 32'h9FFF_FFFF, 32'hA000_0000, 32'hC000_0000,
+               32'hDFFF_FFFF, 32'hE000_0000, 32'hFFFF_FFFF, 32'h0000_0001};
+    for (int f = 0; f < 16; f++) program_facet(f, make_facet(32'd0, 32'h2000_0000, phases[f], -20, -20));
+
+    // w = 0 and v = 1 cell give a 1/8 turn in every facet, so the sums saturate
+    plan = new;
+    plan.length = 40;
+    plan.facets = 16;
+    for (int i = 0; i < plan.length; i++) begin
+      pu = i % 4;
+      column = (i % 9) * 3;
+      if (i < 12) begin
+        v = coordinate(1, 0);
+        w = 20'd0;
+      end else if (i < 24) begin
+        v = coordinate(1 + 8 * (i % 3), (i % 2) ? 0 : 128);
+        w = coordinate((i % 8) - 4, (i % 2) ? 128 : 0);
+      end else begin
+        v = coordinate(random_range(-20, 60), (i % 2) ? 0 : 128);
+        w = 20'(random_word());
+      end
+      plan.records.push_back({i == plan.length - 1, 3'b000, w, v, coordinate(column + 3 - 20, pu)});
+    end
+    for (int f = 0; f < 16; f++) begin
+      if (f < 12 || f == 15) plan.tiles.push_back(make_tile(TILE_CONSTANT, 64'h7FFF_7FFF));
+      else if (f == 12) plan.tiles.push_back(make_tile(TILE_CONSTANT, 64'h8000_8000));
+      else if (f == 13) plan.tiles.push_back(make_tile(TILE_CONSTANT, 64'h8000_7FFF));
+      else plan.tiles.push_back(make_tile(TILE_FULLSCALE, {random_word(), random_word()}));
+    end
+    fill_stall_percent = 10;
+    run_plan(plan);
+    wait_done(100000);
+
+    // each quadrant alone in one facet, through w with cw = 1/4 turn per cell
+    for (int k = 0; k < 4; k++) begin
+      plan = new;
+      plan.length = 24;
+      plan.facets = 1;
+      for (int i = 0; i < plan.length; i++) begin
+        pu = i % 4;
+        v = coordinate(-16 + 8 * (i % 4), (i % 5 == 0) ? 128 : 0);
+        w = 20'((i * 64 + k * 17) & 20'hF_FFFF);
+        if (i % 6 == 5) w = 20'(random_word());
+        plan.records.push_back({i == plan.length - 1, 3'b000, w, v, coordinate(i % 30 - 20, pu)});
+      end
+      if (k >= 2) wait_batch(quadrant_batches[k - 2], 50000);
+      case (k)
+        0: plan.tiles.push_back(make_tile(TILE_CONSTANT, 64'h7FFF_7FFF));
+        1: plan.tiles.push_back(make_tile(TILE_CONSTANT, 64'h8000_8000));
+        2: plan.tiles.push_back(make_tile(TILE_CONSTANT, 64'h7FFF_8000));
+        default: plan.tiles.push_back(make_tile(TILE_FULLSCALE, {random_word(), random_word()}));
+      endcase
+      queue_records(plan);
+      queue_tiles(plan);
+      start_plan(plan, EXPECT_OK, batch);
+      quadrant_batches.push_back(batch);
+    end
+    wait_done(100000);
+  endtask
+
+  task automatic test_edges();
+    Plan plan;
+    int offsets [$];
+    int middle;
+    int count;
+    offsets = '{-100, -9, -8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 29, 55, 56, 57, 58, 59, 60, 61, 62, 63,
+                64, 65, 67, 71, 120};
+    kernel_pool_u.delete();
+    kernel_pool_v.delete();
+    for (int k = 0; k < 4; k++) begin
+      kernel_pool_u.push_back(k * 37 + 5);
+      kernel_pool_v.push_back(k * 53 + 11);
+      program_kernel(0, k * 37 + 5, random_kernel_entry(k == 0 ? 2048 : 700));
+      program_kernel(1, k * 53 + 11, random_kernel_entry(k == 0 ? 2048 : 700));
+    end
+    origin_u = 100;
+    origin_v = -200;
+
+    // origins that shift the support, and ones far enough out to catch a wrapped column or row
+    program_facet(0, make_facet(random_word(), random_word(), random_word(), origin_u, origin_v));
+    program_facet(1, make_facet(random_word(), random_word(), random_word(), origin_u - 3, origin_v + 5));
+    program_facet(2, make_facet(random_word(), random_word(), random_word(), origin_u - 4096, origin_v + 4096));
+    program_facet(3, make_facet(random_word(), random_word(), random_word(), -32768, 32767));
+    program_facet(4, make_facet(random_word(), random_word(), random_word(), origin_u - 64, origin_v + 64));
+
+    plan = new;
+    plan.facets = 5;
+    middle = 30;
+    foreach (offsets[k]) plan.records.push_back(edge_record(offsets[k], middle + (k % 5)));
+    foreach (offsets[k]) plan.records.push_back(edge_record(middle - (k % 5), offsets[k]));
+    foreach (offsets[k]) plan.records.push_back(edge_record(offsets[k], offsets[offsets.size() - 1 - k]));
+    foreach (offsets[k]) plan.records.push_back(edge_record(offsets[k], offsets[k]));
+    count = plan.records.size();
+    plan.records[count - 1][63] = 1'b1;
+    plan.length = count;
+    for (int f = 0; f < plan.facets; f++) plan.tiles.push_back(make_tile(TILE_RANDOM, {random_word(), random_word()}));
+    vis_stall_percent = 20;
+    run_plan(plan);
+    wait_done(100000);
+
+    // the same cases with one facet, so no other term hides a wrong one
+    plan.facets = 1;
+    plan.tiles.delete();
+    plan.tiles.push_back(make_tile(TILE_RANDOM, {random_word(), random_word()}));
+    run_plan(plan);
+    wait_done(100000);
+  endtask
+
+  function automatic logic [63:0] edge_record(int column, int row);
+    logic [19:0] u;
+    logic [19:0] v;
+    u = coordinate(origin_u + 3 + column, kernel_pool_u[(column + 128) % 4]);
+    v = coordinate(origin_v + 3 + row, kernel_pool_v[(row + 129) % 4]);
+    return {1'b0, 3'b000, 20'(random_word()), v, u};
+  endfunction
+
+  // measured length of one access, in core cycles
+  task automatic access_length(output int cycles);
+    logic [31:0] read_data;
+    bit error;
+    read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+    cycles = int'(host_answer_core_edge - host_raise_core_edge);
+    $display("one register access takes %0d core cycles", cycles);
+  endtask
+
+  // core reset at a given core cycle of a register access
+  task automatic access_with_core_reset(bit write, logic [11:0] address, logic [31:0] data, int offset,
+                                        output bit error);
+    logic [31:0] read_data;
+    bit answered;
+    int target;
+    target = host_raises + 1;
+    fork
+      cfg_access(write, address, data, read_data, error, answered);
+      begin
+        wait (host_raises == target);
+        repeat (offset + 1) @(posedge core_clk);
+        #(CORE_DRIVE_NS);
+        pulse_core_reset(4);
+      end
+    join
+    if (!answered) fail($sformatf("access lost at core reset offset %0d", offset));
+  endtask
+
+  task automatic status_after_core_reset();
+    logic [31:0] read_data;
+    bit error;
+    read_reg(ADDR_STATUS, EXPECT_ANY, read_data, error);
+    if (!error && read_data !== 32'd0) fail($sformatf("STATUS %h after a core reset", read_data));
+  endtask
+
+  task automatic test_core_reset();
+    Plan plan;
+    Batch batch;
+    int span;
+    bit error;
+    logic [95:0] entry;
+    int phase;
+    int sweep_phases [$];
+    logic [31:0] read_data;
+    int refused;
+
+    setup_tables(8, 4, 600);
+
+    // in a running batch, with a record marker error pending
+    plan = random_plan(24, 3);
+    plan.records[5][63] = 1'b1;
+    vis_stall_percent = 10;
+    fill_stall_percent = 10;
+    run_plan(plan);
+    batch = batches[batches.size() - 1];
+    while (pass_edges.size() < 2) core_wait(1);
+    check_status(1);
+    core_wait(random_range(10, 60));
+    pulse_core_reset(4);
+    status_after_core_reset();
+    run_plan(random_plan(10, 2));
+    wait_done(50000);
+
+    // in a tile fill
+    plan = random_plan(8, 2);
+    queue_tiles(plan);
+    while (tiles.size() == 0 || beat_index < 200) core_wait(1);
+    plan = random_plan(7, 2);
+    pulse_core_reset(4, plan);
+    status_after_core_reset();
+    start_plan(plan, EXPECT_OK, batch);
+    wait_done(50000);
+    check_status(0);
+
+    // in a visibility transfer, and the sources offered at once after the reset
+    vis_stall_percent = 30;
+    plan = random_plan(300, 1);
+    run_plan(plan);
+    while (records.size() < 137) core_wait(1);
+    plan = random_plan(5, 1);
+    pulse_core_reset(4, plan);
+    status_after_core_reset();
+    start_plan(plan, EXPECT_OK, batch);
+    wait_done(50000);
+    run_plan(random_plan(9, 2));
+    wait_done(50000);
+    vis_stall_percent = 0;
+    fill_stall_percent = 0;
+
+    // reads at every core cycle of the crossing
+    access_length(span);
+    span = span + 6;
+    refused = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      access_with_core_reset(0, ADDR_ID, 32'd0, offset, error);
+      refused += error;
+      core_wait(6);
+      status_after_core_reset();
+    end
+    $display("core reset in a read: %0d of %0d refused", refused, span + 1);
+    if (refused == 0 || refused == span + 1) fail("read sweep did not reach both outcomes");
+
+    // kernel writes at every cycle, where an error answer must mean that the table kept its old word
+    refused = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      phase = (offset * 7 + 3) % 256;
+      while (kernel_u_known[phase]) phase = (phase + 1) % 256;
+      sweep_phases.push_back(phase);
+      program_kernel(0, phase, random_kernel_entry(700));
+      entry = random_kernel_entry(700);
+      write_ok(BASE_KERNEL_U | 12'(phase << 2), entry[31:0]);
+      write_ok(BASE_KERNEL_U | 12'(phase << 2) | 12'd1, entry[63:32]);
+      start_plan(random_plan(4, 1), EXPECT_OK, batch);
+      access_with_core_reset(1, BASE_KERNEL_U | 12'(phase << 2) | 12'd2, entry[95:64], offset, error);
+      refused += error;
+      status_after_core_reset();
+    end
+    $display("core reset in a kernel write during a batch: %0d of %0d refused", refused, span + 1);
+    if (refused == 0 || refused == span + 1) fail("write sweep did not reach both outcomes");
+    read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+
+    // a batch that reads every swept entry
+    plan = new;
+    plan.length = sweep_phases.size();
+    plan.facets = 1;
+    foreach (sweep_phases[k]) begin
+      logic [63:0] record;
+      record = random_record(k == sweep_phases.size() - 1);
+      record[19:0] = coordinate(origin_u + 3 + random_range(0, 56), sweep_phases[k]);
+      plan.records.push_back(record);
+    end
+    plan.tiles.push_back(make_tile(TILE_RANDOM, {random_word(), random_word()}));
+    run_plan(plan);
+    wait_done(50000);
+    check_status(0);
+  endtask
+
+  task automatic test_cfg_reset();
+    Plan plan;
+    logic [31:0] read_data;
+    bit error;
+    bit answered;
+    logic [95:0] entry;
+    int span;
+    int target;
+    logic [11:0] address;
+    bit write;
+    logic [31:0] data;
+    int answered_count;
+
+    answered_count = 0;
+    setup_tables(8, 3, 600);
+    entry = kernel_u_model[kernel_pool_u[0]];
+    program_kernel(0, kernel_pool_u[0], entry);
+
+    // a batch keeps running through the cfg resets
+    plan = random_plan(160, 3);
+    vis_stall_percent = 20;
+    fill_stall_percent = 20;
+    run_plan(plan);
+
+    span = 10;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset <= span; offset++) begin
+        case (kind)
+          0: begin write = 0; address = ADDR_ID; data = 0; end
+          1: begin write = 0; address = BASE_KERNEL_U; data = 0; end
+          2: begin write = 1; address = BASE_KERNEL_U | 12'(kernel_pool_u[0] << 2) | 12'd2; data = entry[95:64]; end
+          default: begin write = 1; address = ADDR_STATUS; data = 32'h0000_0300; end
+        endcase
+        target = host_raises + 1;
+
+        // the interrupted access may have been performed, but gets no answer
+        fork
+          cfg_access(write, address, data, read_data, error, answered);
+          begin
+            wait (host_raises == target);
+            repeat (offset) @(posedge cfg_clk);
+            if (offset > 0) #(CFG_DRIVE_NS);
+            pulse_cfg_reset(6);
+          end
+        join
+
+        answered_count += answered;
+
+        // a request in the first cycle after the reset, answered by its own access
+        case (kind)
+          0: begin
+            read_reg(ADDR_STATUS, EXPECT_OK, read_data, error);
+            if (!error && read_data[31:16] !== 16'd0) fail($sformatf("stale answer %h after a cfg reset", read_data));
+          end
+          1: begin
+            read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+          end
+          2: begin
+            read_reg(ADDR_START, EXPECT_OK, read_data, error);
+          end
+          default: begin
+            read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+          end
+        endcase
+        cfg_wait(random_range(0, 3));
+      end
+    end
+    $display("cfg reset in an access: %0d of %0d answered", answered_count, 4 * (span + 1));
+    if (answered_count == 0) fail("cfg reset sweep never reached an answered access");
+    wait_done(100000);
+    check_status(0);
+    run_plan(random_plan(20, 2));
+    wait_done(50000);
+    check_status(0);
+  endtask
+
+  task automatic test_both_reset();
+    Plan plans [$];
+    logic [31:0] read_data;
+    bit error;
+    bit answered;
+    int target;
+    Batch batch;
+    Batch first_batch;
+
+    setup_tables(10, 4, 600);
+    for (int round = 0; round < 2; round++) begin
+      plans.delete();
+      plans.push_back(random_plan(random_range(10, 60), random_range(1, 4)));
+      plans.push_back(random_plan(random_range(10, 60), random_range(1, 4)));
+      plans.push_back(random_plan(random_range(10, 60), random_range(1, 4)));
+      foreach (plans[b]) begin
+        queue_records(plans[b]);
+        queue_tiles(plans[b]);
+      end
+      vis_stall_percent = random_range(0, 40);
+      fill_stall_percent = random_range(0, 40);
+      start_plan(plans[0], EXPECT_OK, first_batch);
+      start_plan(plans[1], EXPECT_OK, batch);
+      wait_batch(first_batch, 100000);
+      start_plan(plans[2], EXPECT_OK, batch);
+
+      // both resets together at their minimum lengths, with a STATUS read in flight
+      target = host_raises + 1;
+      fork
+        cfg_access(0, ADDR_STATUS, 32'd0, read_data, error, answered);
+        begin
+          wait (host_raises == target);
+          core_wait(random_range(round == 0 ? 1 : 200, round == 0 ? 20 : 900));
+          fork
+            pulse_core_reset(4);
+            begin
+              realtime began;
+              began = $realtime;
+              cfg_rst_n = 1'b0;
+              host_abandon = 1;
+              cfg_req = 1'b0;
+              repeat (6) @(posedge cfg_clk);
+              if ($realtime - began < 6 * 2 * CFG_HALF_NS) @(posedge cfg_clk);
+              #(CFG_DRIVE_NS);
+              cfg_rst_n = 1'b1;
+              host_free_time = $realtime;
+              take_unknown = 1;
+            end
+          join
+        end
+      join
+      read_reg(ADDR_STATUS, EXPECT_OK, read_data, error);
+      if (!error && read_data !== 32'd0) fail($sformatf("STATUS %h after both resets", read_data));
+      vis_stall_percent = 0;
+      fill_stall_percent = 0;
+      run_plan(random_plan(12, 2));
+      wait_done(50000);
+    end
+    check_status(0);
+  endtask
+
+  task automatic test_markers();
+    Plan plan;
+    bit error;
+    setup_tables(6, 2, 600);
+
+    run_plan(random_plan(6, 1));
+    wait_done(20000);
+    check_status(0);
+
+    // an extra last marker
+    plan = random_plan(8, 2);
+    plan.records[3][63] = 1'b1;
+    run_plan(plan);
+    wait_done(20000);
+    if (!expect_record_error) fail("bench error: record marker error not expected");
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'h0000_0200);
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'hFFFF_FCFF);
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'h0000_0100);
+    check_status(0);
+
+    // a missing last marker
+    plan = random_plan(5, 1);
+    plan.records[4][63] = 1'b0;
+    run_plan(plan);
+    wait_done(20000);
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'h0000_0100);
+    check_status(0);
+
+    // fill_last missing on beat 511
+    plan = random_plan(4, 2);
+    plan.tiles[0].drop_last = 1;
+    run_plan(plan);
+    wait_done(20000);
+    if (!expect_fill_error) fail("bench error: fill marker error not expected");
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'h0000_0100);
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'h0000_0200);
+    check_status(0);
+
+    // fill_last early, on beat 100
+    plan = random_plan(4, 1);
+    plan.tiles[0].extra_last = 100;
+    run_plan(plan);
+    wait_done(20000);
+    check_status(0);
+    write_ok(ADDR_STATUS, 32'h0000_0200);
+    check_status(0);
+
+    // both at once, cleared together
+    plan = random_plan(6, 2);
+    plan.records[5][63] = 1'b0;
+    plan.records[2][63] = 1'b1;
+    plan.tiles[1].extra_last = 511 - 16;
+    plan.tiles[1].drop_last = 1;
+    run_plan(plan);
+    wait_done(20000);
+    check_status(0);
+    write_reg(ADDR_STATUS, 32'h0000_0303, EXPECT_OK, error);
+    check_status(0);
+
+    // a clean batch leaves the bits clear
+    run_plan(random_plan(6, 2));
+    wait_done(20000);
+    check_status(0);
+  endtask
+
+  task automatic test_tables();
+    Plan first;
+    Plan second;
+    Plan last;
+    Batch batch_a;
+    Batch batch_b;
+    Batch refused;
+    logic [31:0] read_data;
+    bit error;
+    logic [95:0] staged;
+    int phase;
+    logic [11:0] refused_reads [$];
+    logic [11:0] refused_writes [$];
+
+    setup_tables(8, 3, 600);
+
+    // the register map while idle
+    read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+    read_reg(ADDR_START, EXPECT_OK, read_data, error);
+    check_status(0);
+    refused_reads = '{12'h003, 12'h3FF, 12'h400, 12'h5A2, 12'h803, 12'hC00, 12'hDFF, 12'hE00, 12'hFFF};
+    foreach (refused_reads[k]) read_reg(refused_reads[k], EXPECT_ERR, read_data, error);
+    refused_writes = '{12'h000, 12'h003, 12'h200, 12'h3FF, 12'h7FF, 12'h403, 12'hBFF, 12'h80B, 12'hE00, 12'hFFF};
+    foreach (refused_writes[k]) write_refused(refused_writes[k], random_word());
+
+    // stage two parts of a new kernel entry while idle
+    phase = kernel_pool_u[0];
+    staged = random_kernel_entry(800);
+    write_ok(BASE_KERNEL_U | 12'(phase << 2), staged[31:0]);
+    write_ok(BASE_KERNEL_U | 12'(phase << 2) | 12'd1, staged[63:32]);
+
+    // writes while a batch runs, then while a start is queued
+    first = random_plan(5, 2);
+    second = random_plan(4, 1);
+    start_plan(first, EXPECT_OK, batch_a);
+    check_status(1);
+    write_refused(BASE_KERNEL_U | 12'(phase << 2), random_word());
+    write_refused(BASE_KERNEL_U | 12'(phase << 2) | 12'd2, random_word());
+    write_refused(BASE_FACET | 12'd7, random_word());
+    write_refused(BASE_KERNEL_V | 12'(kernel_pool_v[0] << 2) | 12'd2, random_word());
+    start_plan(second, EXPECT_OK, batch_b);
+    check_status(3);
+    start_plan(random_plan(3, 1), EXPECT_ERR, refused);
+    check_status(3);
+    for (int p = 0; p < 8; p++) write_refused(BASE_FACET | 12'(p), random_word());
+    write_refused(BASE_KERNEL_V | 12'(kernel_pool_v[1] << 2) | 12'd2, random_word());
+
+    // feed both, and keep writing facet 0 until the second batch is about to finish
+    queue_records(first);
+    queue_tiles(first);
+    queue_records(second);
+    queue_tiles(second);
+    forever begin
+      longint last_due;
+      last_due = due_edge(batch_b, batch_b.length - 1);
+      if (batch_b.outputs_left == 0 || (last_due >= 0 && last_due <= core_edge + 120)) break;
+      write_refused(BASE_FACET | 12'd7, random_word());
+    end
+    wait_done(50000);
+    check_status(0);
+
+    // the refused writes left the staging register alone
+    write_ok(BASE_KERNEL_U | 12'(phase << 2) | 12'd2, staged[95:64]);
+    if (kernel_u_model[phase] !== staged) fail("bench error: staged kernel entry not modelled");
+    last = random_plan(8, 2);
+    foreach (last.records[i]) last.records[i][7:0] = 8'(phase);
+    run_plan(last);
+    wait_done(50000);
+    check_status(0);
+  endtask
+
+  task automatic test_order();
+    Plan first;
+    Plan second;
+    Plan third;
+    Plan fourth;
+    Plan fifth;
+    Batch batch_a;
+    Batch batch_b;
+    Batch batch_d;
+    Batch batch_e;
+    longint gap_start;
+
+    setup_tables(8, 3, 600);
+
+    // records and tiles offered long before their STARTs
+    first = random_plan(6, 2);
+    second = random_plan(9, 1);
+    third = random_plan(5, 3);
+    queue_records(first);
+    queue_records(second);
+    queue_records(third);
+    queue_tiles(first);
+    queue_tiles(second);
+    queue_tiles(third);
+    core_wait(400);
+    if (records.size() != 0) fail("records taken before any START");
+    start_plan(first, EXPECT_OK, batch_a);
+    start_plan(second, EXPECT_OK, batch_b);
+    wait_done(50000);
+    core_wait(200);
+    if (records.size() != first.length + second.length) fail("third batch's records taken before its START");
+    start_plan(third, EXPECT_OK, batch_a);
+    wait_done(50000);
+
+    // a second batch directly behind the first follows with no gap when nothing stalls
+    fourth = random_plan(256, 1);
+    fifth = random_plan(96, 1);
+    queue_tiles(fourth);
+    queue_tiles(fifth);
+    queue_records(fourth);
+    queue_records(fifth);
+    start_plan(fourth, EXPECT_OK, batch_d);
+    start_plan(fifth, EXPECT_OK, batch_e);
+    wait_done(50000);
+    gap_start = pass_edges[batch_e.first_pass] - pass_edges[batch_d.first_pass + batch_d.facets - 1];
+    if (gap_start != 4 * fourth.length)
+      fail($sformatf("second batch started %0d cycles after the first one's last pass, not %0d", gap_start,
+                     4 * fourth.length));
+  endtask
+
+  task automatic test_workload();
+    Plan plan;
+    Batch first;
+    Batch second;
+    logic [31:0] read_data;
+    bit error;
+    real figure;
+
+    setup_tables(16, 4, 600);
+    plan = random_plan(512, 4);
+    queue_records(plan);
+    queue_records(plan);
+    queue_tiles(plan);
+    queue_tiles(plan);
+    start_plan(plan, EXPECT_OK, first);
+    start_plan(plan, EXPECT_OK, second);
+    wait_done(100000);
+    read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+    if (first == null || second == null || first.first_output_edge < 0 || second.first_output_edge < 0) begin
+      fail("workload batches did not both produce outputs");
+    end else begin
+      figure = real'(second.first_output_edge - first.first_output_edge) / 2048.0;
+      $display("FIGURE cycles_per_visibility_facet %0.4f", figure);
+      $display("FIGURE row_lanes %0d", read_data[7:0]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    #(0.01);
+    stimulus = new(longint'(seed) << 32);
+    idle = new((longint'(seed) << 40) ^ 64'h5A5A_0000_0000_0000);
+    case (test_name)
+      "random": watchdog_edges = 250000;
+      "workload": watchdog_edges = 60000;
+      default: watchdog_edges = 150000;
+    endcase
+    $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, core_period_ns);
+    reset_both_at_start();
+    case (test_name)
+      "smoke": test_smoke();
+      "random": test_random();
+      "fullscale": test_fullscale();
+      "edges": test_edges();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "both_reset": test_both_reset();
+      "markers": test_markers();
+      "tables": test_tables();
+      "order": test_order();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
