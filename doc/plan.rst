@@ -391,6 +391,8 @@ Batch buffer
 The batch buffer holds 512 records in two 256 x 64 SRAMs. Record ``i`` of a
 batch is stored in bank ``i[0]`` at address ``i[8:1]``. Records are accepted in
 order, at up to one a cycle, and each is written 1 edge after it is accepted.
+While no pass is running, a batch whose ``START`` has been accepted takes its
+records on consecutive edges from a source that never stalls.
 
 ``vis_ready`` is low until a ``START`` has been accepted for the records that
 would come next. While a batch is running with a start queued, the next batch's
@@ -451,7 +453,9 @@ west edge counts that bank's free buffer words. It is decremented when a beat
 is accepted and incremented 2 edges after the bank writes a word, which is the
 time the free status takes to come back along the bank row. A beat is accepted
 only when both of its banks have a free word, the tile's slot is free, and the
-core is out of reset.
+core is out of reset. With no grid reads, the credits come back in time for
+the next beat to the same bank, so a source that never stalls has all 512
+beats of a tile accepted on consecutive edges.
 
 A slot is free once the last grid read of the pass that used it has been
 made. Tile ``n`` goes to slot ``n[0]``. A tile's last beat that disagrees with
