@@ -15,10 +15,13 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $flow_dir/scan_stitch.tcl
 
-# Slew, capacitance and fanout
+# Slew, capacitance and fanout. The functional constraints hold scan_en at 0, which hides
+# its loads from repair, so the case is lifted for this repair and scan_en gets a buffer tree.
 estimate_parasitics -placement
 buffer_ports
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legal placement
 detailed_placement

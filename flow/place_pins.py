@@ -9,6 +9,9 @@ from layout_db import Layout, fail, natural_key, setting, setting_numbers, snap
 
 PIN_LENGTH = 0.24
 
+# Pins keep this far (um) from macros and their straps at the same edge.
+EDGE_GAP = 2.0
+
 
 def ports_matching(block, pattern):
     return sorted((bterm for bterm in block.getBTerms() if re.fullmatch(pattern, bterm.getName())),
@@ -24,16 +27,48 @@ def macro_span(layout, master_name, pattern=""):
 
 
 def strap_shadows(layout):
-    """x ranges (dbu) under the M9 straps, whose via stacks reach the top rail right under the north pins."""
+    """x ranges (dbu) where north pins would meet supply metal at the top edge.
+
+    The via stacks of the M9 straps reach the top rail right under the pins, and the M5
+    straps of an SRAM flush with the north edge run up to it."""
     pitch = float(setting("PDN_M9_PITCH"))
     half_width = float(setting("PDN_M9_WIDTH")) / 2 + 0.1
-    x1, _, x2, _ = layout.die
+    x1, _, x2, y2 = layout.die
     shadows = []
     centre = layout.to_um(x1) + pitch / 4
     while centre < layout.to_um(x2):
         shadows.append((layout.to_dbu(centre - half_width), layout.to_dbu(centre + half_width)))
         centre += pitch / 2
+    macro_pitch = float(setting("PDN_MACRO_STRAP_PITCH"))
+    macro_half_width = float(setting("PDN_MACRO_STRAP_WIDTH")) / 2 + 0.2
+    for inst in layout.block.getInsts():
+        box = inst.getBBox()
+        if not inst.getMaster().isBlock() or y2 - box.yMax() > layout.to_dbu(EDGE_GAP):
+            continue
+        centre = layout.to_um(box.xMin()) + macro_pitch / 4
+        while centre < layout.to_um(box.xMax()):
+            shadows.append((layout.to_dbu(centre - macro_half_width), layout.to_dbu(centre + macro_half_width)))
+            centre += macro_pitch / 2
     return shadows
+
+
+def clear_span(layout, edge, low, high):
+    """Longest part of low to high (dbu) along a west or east edge that no macro at that edge covers."""
+    x1, _, x2, _ = layout.die
+    gap = layout.to_dbu(EDGE_GAP)
+    spans = [(low, high)]
+    for inst in layout.block.getInsts():
+        box = inst.getBBox()
+        at_edge = box.xMin() - x1 <= gap if edge == "west" else x2 - box.xMax() <= gap
+        if not inst.getMaster().isBlock() or not at_edge:
+            continue
+        cut_low, cut_high = box.yMin() - gap, box.yMax() + gap
+        spans = [piece for span_low, span_high in spans
+                 for piece in ((span_low, min(span_high, cut_low)), (max(span_low, cut_high), span_high))
+                 if piece[1] > piece[0]]
+    if not spans:
+        fail(f"macros cover the whole span for pins on the {edge} edge")
+    return max(spans, key=lambda span: span[1] - span[0])
 
 
 class PinPlacer:
@@ -99,6 +134,7 @@ def main(def_in, def_out):
         low, high = (die_y1 + int(share * height) for share in setting_numbers(range_name))
         if edge == "west" and low < keep_out_top:
             fail(f"{range_name} reaches into the keep-out")
+        low, high = clear_span(layout, edge, low, high)
         placer.spread(ports_matching(block, pattern), edge, low, high)
 
     # Register port over the facet table

@@ -12,6 +12,14 @@ export LIB_FILES = $(foreach vt,RVT LVT SLVT, \
   $(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 export ADDITIONAL_LIBS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# From the clock tree on, setup is repaired at SS and hold at SS and at FF (0.77 V, 25 C).
+# The SRAMs have a typical view only, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(foreach vt,RVT LVT SLVT, \
+  $(foreach group,AO_$(vt)_FF_nldm_211120 INVBUF_$(vt)_FF_nldm_220122 OA_$(vt)_FF_nldm_211120 SIMPLE_$(vt)_FF_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) $(ADDITIONAL_LIBS)
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -59,3 +67,35 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export CLOCK_LAYER = M5
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
+export SRAM_CLOCK_RADIUS = 60
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Hold repair may use the delay cells that DONT_USE_CELLS bars elsewhere. With buffers alone
+# it added about 11,000 cells, most of them for the 50 ps hold time of the SRAM inputs, and
+# with the delay cells about 6,500.
+export HOLD_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
+
+# Routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+# Global routing takes every track. At the platform's 20% it ended 90 gcell edges over the
+# reduced capacity, and detailed routing closed without the reserve.
+export ROUTING_LAYER_ADJUSTMENT = 0
+
+# Fill, in every threshold flavour, because each gap must match its neighbours' implant
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+# Extraction
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS: the cells' own layouts; the SRAMs have none in the platform and stay empty cells.
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram.*

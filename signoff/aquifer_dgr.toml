@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/aquifer_dgr.v"
-def = "build/layout/aquifer_dgr_final.def"
-gds = "build/layout/aquifer_dgr_final.gds"
+def = "build/layout/8_route.def"
+gds = "build/layout/aquifer_dgr.gds"
 
 # Modes
 [[mode]]
