@@ -17,7 +17,7 @@ TIMED = /usr/bin/time -f '%e s, %M kB' -o
 
 LAYOUT_INPUTS = flow/settings.mk flow/read_lefs.tcl flow/read_libraries.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn scan place layout_report layout_image layout_check
+.PHONY: floorplan pdn scan place cts grt route gds layout_report layout_image layout_check
 
 # Floorplan: outline and keep-out, then macros and pins
 $(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST_FILES) flow/floorplan.tcl $(LAYOUT_INPUTS)
@@ -55,10 +55,46 @@ $(LOG_DIR)/5_place_report.log: $(RESULTS_DIR)/5_place.odb flow/place_report.tcl
 	$(PNR) -log $@ flow/place_report.tcl > /dev/null
 
 $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png: $(RESULTS_DIR)/5_place.odb flow/layout_image.tcl
-	IMAGE_DEF=$(RESULTS_DIR)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(RESULTS_DIR)/5_place.def IMAGE_PNG=$@ IMAGE_WIDTH=400 IMAGE_ROUTING=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/5_place_image.log 2>&1
 
 place: $(RESULTS_DIR)/5_place.odb $(LOG_DIR)/5_place_report.log $(RESULTS_DIR)/$(DESIGN_NAME)_placed.png
+
+# Clock trees and repair at both corners. laypnr's tree builder spends skew on setup
+# unless -max_skew bounds it: unbounded, the routed skew was 47 ps, and 32 ps with the bound.
+export CTS_ARGS ?= -max_skew 20
+CORNER_INPUTS = flow/read_corners.tcl flow/clock_latency.tcl flow/stage_report.tcl
+
+$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl $(CORNER_INPUTS) $(LAYOUT_INPUTS)
+	$(TIMED) $(LOG_DIR)/6_cts.time $(PNR) -log $(LOG_DIR)/6_cts.log flow/cts.tcl > /dev/null
+
+cts: $(RESULTS_DIR)/6_cts.odb
+
+# Global route, antennas and repair on the routes
+$(RESULTS_DIR)/7_grt.odb: $(RESULTS_DIR)/6_cts.odb flow/global_route.tcl $(CORNER_INPUTS) $(LAYOUT_INPUTS)
+	$(TIMED) $(LOG_DIR)/7_grt.time $(PNR) -log $(LOG_DIR)/7_grt.log flow/global_route.tcl > /dev/null
+
+grt: $(RESULTS_DIR)/7_grt.odb
+
+# Detailed route and fill
+$(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_grt.odb flow/detail_route.tcl $(CORNER_INPUTS) $(LAYOUT_INPUTS)
+	$(TIMED) $(LOG_DIR)/8_route.time $(PNR) -log $(LOG_DIR)/8_route.log flow/detail_route.tcl > /dev/null
+
+$(RESULTS_DIR)/$(DESIGN_NAME)_routed.png: $(RESULTS_DIR)/8_route.odb flow/layout_image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/8_route.def IMAGE_PNG=$@ IMAGE_WIDTH=400 IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/8_route_image.log 2>&1
+
+route: $(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png
+
+# GDS merge by KLayout
+PYTHON_EXE ?= python3
+
+$(RESULTS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/8_route.odb flow/gds_merge.py flow/settings.mk
+	$(TIMED) $(LOG_DIR)/9_gds.time $(PYTHON_EXE) flow/gds_merge.py --def $(RESULTS_DIR)/8_route.def \
+	  --top $(DESIGN_NAME) --tech $(KLAYOUT_TECH_FILE) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOG_DIR)/9_gds.log 2>&1
+
+gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
 
 layout_report: $(LOG_DIR)/5_place_report.log
 
