@@ -458,9 +458,10 @@ the next beat to the same bank, so a source that never stalls has all 512
 beats of a tile accepted on consecutive edges.
 
 A slot is free once the last grid read of the pass that used it has been
-made. Tile ``n`` goes to slot ``n[0]``. A tile's last beat that disagrees with
-``fill_last`` sets the fill marker error in ``STATUS``, and the beat is still
-used as counted.
+made. That read is at E7 of the pass's last visibility, and the first beat of
+the next tile for the slot can be accepted from the following edge. Tile ``n`` goes to slot ``n[0]``. Any beat whose ``fill_last`` disagrees with
+its position in the tile (set before beat 511, or clear on it) sets the fill
+marker error in ``STATUS``, and the beat is still used as counted.
 
 Fill rate
 ~~~~~~~~~
@@ -475,7 +476,9 @@ Facet scheduler
 ---------------
 
 The scheduler holds the start queue (one running batch and one queued start),
-walks the facets, and issues one visibility every 4 cycles. For each pass it
+walks the facets, and issues one visibility every 4 cycles. Facet ``f`` of
+every batch uses facet table entry ``f``. A batch counts as running from its
+``START`` until the output register loads its last visibility. For each pass it
 reads the facet's entry from the facet table (one 64 x 256 SRAM) into one of
 two parameter register sets. Each visibility carries a select bit for its set
 and its tile slot, so a facet change never stalls the pipeline.
@@ -511,9 +514,11 @@ cycles after the pin. Registers that hold only data have no reset.
 A core reset alone clears the batch buffer pointers, the start queue, the
 scheduler, the fill path and credits, the pipeline's valid bits and the status
 error bits. ``vis_ready``, ``fill_ready`` and ``pred_valid`` are low from the
-first edge of the reset until at least 3 edges after the pin rises. Partial
-tiles and batches are dropped, and the sources must restart at a tile and a
-batch boundary. The core's half of the register-port handshake is not cleared:
+edge at which the synchronized reset is first sampled (the second or third
+edge after the pin falls) until the third edge after the pin rises, so the
+first transfer can be accepted at the fourth edge. A transfer accepted just
+before the reset takes effect belongs to the partial tile or batch, which is
+dropped, and the sources must restart at a tile and a batch boundary. The core's half of the register-port handshake is not cleared:
 it keeps its acknowledge, error and read data until it sees the request fall,
 and it answers every request that it sees in reset with an error.
 

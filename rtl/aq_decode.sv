@@ -113,7 +113,8 @@ module aq_decode (
     .gated_clk   (record_clk)
   );
 
-  // Only one XOR follows the batch buffer's read data here: row0 = floor(v) + row bias has the parity of v[8] ^ bias[0].
+  // Only one XOR follows the batch buffer's read data here, because row0 = floor(v) + bias has the parity
+  // v[8] ^ bias[0].
   always_ff @(posedge record_clk) begin
     rec_u_e1 <= record_data[19:0];
     rec_v_e1 <= record_data[39:20];
@@ -169,8 +170,8 @@ module aq_decode (
     logic high_zero;
     logic high_ones;
 
-    // A lane's first row pair is either inside the tile (0 to 31), in the 32 row pairs just above it, or
-    // further out, and only the first two can come inside within 4 row pairs.
+    // A lane's first row pair is either inside the tile (0 to 31), among the 32 row pairs just before it, or
+    // further out, and only the first two can be inside within 4 row pairs.
     for (int lane = 0; lane < 2; lane++) begin
       lane_inside[lane] = (lane_first_row[lane][15:5] == 11'd0);
       lane_below[lane] = (lane_first_row[lane][15:5] == 11'h7ff);

@@ -1,9 +1,9 @@
 // Grid cache: eight banks holding two 64 x 64 tiles, and the read path that turns a row pair into 8 cells per lane.
 //
 // Banks 0 to 3 hold the even tile rows and feed lane 0, banks 4 to 7 the odd rows and lane 1. For each row pair,
-// every bank works out which of the lane's 3 words it holds and registers its read address beside the macro (E3).
-// The data is captured beside the bank (E5), registered again at the lane's edge (E6), rotated into word order (E7)
-// and shifted to the support's first column with zeros outside the tile (E8).
+// the decode has marked which of the lane's 3 words every bank holds, and the bank registers its read address
+// beside the macro (E3). The data is captured beside the bank (E5), registered again at the lane's edge (E6),
+// rotated into word order (E7) and shifted to the support's first column with zeros outside the tile (E8).
 module aq_grid_cache (
   input  logic              clk,
   input  logic              rst,

@@ -37,11 +37,13 @@ module aq_grid_fill (
   logic       accept;
 
   // The banks of this beat and the next and the tile's end are kept in registers, off the path to fill_ready.
-  logic [8:0] beat_after_next;
+  logic [5:0] beat_after_next;
+  logic [1:0] unused_word_bits;
 
   assign accept = fill_valid && fill_ready;
   assign following_beat = beat + 9'd1;
-  assign beat_after_next = beat + 9'd2;
+  assign beat_after_next = beat[5:0] + 6'd2;
+  assign unused_word_bits = beat_after_next[3:2];
   assign following_parity = tile_parity ^ beat_last;
 
   // credits and slots after this edge, for both outcomes

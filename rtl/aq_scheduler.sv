@@ -120,7 +120,8 @@ module aq_scheduler
 
   assign record_age_now = (batches_received != received_previous) ? 4'd0 : record_age;
   assign records_ready = (batches_received != issued)
-                         && (({1'b0, record_age_now} + 5'd2 >= 5'(N_RECORD)) || (2'(batches_received - issued) == 2'd2));
+                         && (({1'b0, record_age_now} + 5'd2 >= 5'(N_RECORD))
+                             || (2'(batches_received - issued) == 2'd2));
 
   always_ff @(posedge clk) begin
     if (rst) begin
