@@ -23,13 +23,17 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set cfg_reference [at_mean_arrival cfg_clk]
 
-# Scan chain 15 holds the cfg_clk flops and chains 0 to 14 the core_clk flops, so the two clocks never meet in a chain.
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                                 scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-                                  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set cfg_scan_inputs [get_ports {scan_in[15]}]
-set cfg_scan_outputs [get_ports {scan_out[15]}]
+# The last scan chain holds the cfg_clk flops and the others the core_clk flops, so the two clocks never meet in a chain.
+set scan_chains [llength [get_ports {scan_in[*]}]]
+set cfg_chain [expr {$scan_chains - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $cfg_chain} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set cfg_scan_inputs [get_ports "scan_in\[$cfg_chain\]"]
+set cfg_scan_outputs [get_ports "scan_out\[$cfg_chain\]"]
 
 # Reset pins
 # Both resets are asynchronous at the pin and feed only their own two-flop synchronizers.

@@ -148,13 +148,13 @@ at which both are high. Every output is driven from a register.
      - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 16
+     - 18
      -
      - north
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 18
      -
      - north
      - scan chain outputs

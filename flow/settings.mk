@@ -60,7 +60,7 @@ export PDN_MACRO_STRAP_WIDTH = 0.312
 export PDN_MACRO_STRAP_PITCH = 6.0
 
 # Scan
-export SCAN_CHAINS = 16
+export SCAN_CHAINS = 18
 
 # Placement
 export MIN_ROUTING_LAYER = M2

@@ -14,6 +14,6 @@ package aq_pkg;
 
   localparam logic [31:0] ID_VALUE = {16'hA9D0, 8'd1, 8'(ROW_LANES)};
 
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 18;
 
 endpackage

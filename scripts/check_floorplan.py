@@ -17,7 +17,7 @@ SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_PIN_LAYERS = ("M8", "M9")
 RAIL_LAYERS = ("M1", "M2")
 STACK_PAD_LENGTH = 2.0
-SCAN_CHAINS = 16
+SCAN_CHAINS = 18
 SCAN_CHAIN_LIMIT = 1100
 
 # Pin spans in um on a core 197 um high, scaled with the height

@@ -43,12 +43,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops into its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops load their chain neighbours, so the reset pins reach only data inputs that are not selected"
-
 # Register-port crossing
 [[crossing]]
 scheme = "synchroniser"
@@ -61,9 +55,3 @@ scheme = "qualified"
 from = ["u_cfg_port.req_we*", "u_cfg_port.req_addr*", "u_cfg_port.req_wdata*", "u_regs.ack_rdata*", "u_regs.ack_err*"]
 modes = ["func"]
 reason = "request words held stable while the request level is high, and answer words held while the acknowledge level is high"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cfg_port.req_*", "u_regs.ack_*"]
-modes = ["shift"]
-reason = "in scan shift every flop loads its chain neighbour and no chain mixes the two clocks, so nothing is captured across the crossing"

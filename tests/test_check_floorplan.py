@@ -8,6 +8,7 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
+CHAINS = 18
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LEFS = [PLATFORM / "lef" / name for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
@@ -33,8 +34,8 @@ MACROS += [
 PINS = [("fill_data[0]", "west", 60000), ("fill_valid", "west", 70000), ("vis_valid", "west", 130000),
         ("pred_valid", "east", 130000), ("cfg_req", "north", 80000), ("cfg_clk", "north", 85000),
         ("core_clk", "north", 131000), ("scan_en", "north", 168000)]
-PINS += [(f"scan_in[{index}]", "north", 170000 + 2000 * index) for index in range(16)]
-PINS += [(f"scan_out[{index}]", "north", 171000 + 2000 * index) for index in range(16)]
+PINS += [(f"scan_in[{index}]", "north", 170000 + 2000 * index) for index in range(CHAINS)]
+PINS += [(f"scan_out[{index}]", "north", 171000 + 2000 * index) for index in range(CHAINS)]
 
 # Standard cells that bring the utilization to the plan's 62%
 FILL_MASTER, FILL_AREA = "ICGx8DC_ASAP7_75t_R", 0.70038
@@ -74,7 +75,7 @@ def layout_text(case="good"):
         components.append(f"    - fill_{index} {FILL_MASTER} + PLACED ( {x} {y % 110000} ) N ;\n")
     if case == "cell_in_keep_out":
         components.append(f"    - stray {FILL_MASTER} + PLACED ( 10000 10000 ) N ;\n")
-    flops = [f"flop_{index}" for index in range(16)] + ["flop_extra"]
+    flops = [f"flop_{index}" for index in range(CHAINS)] + ["flop_extra"]
     for index, flop in enumerate(flops):
         master = "DFFHQNx1_ASAP7_75t_R" if case == "plain_flop" and index == 3 else flop_master
         components.append(f"    - {flop} {master} + PLACED ( {60000 + 2000 * index} 120000 ) N ;\n")
@@ -83,12 +84,12 @@ def layout_text(case="good"):
             if not name.startswith(("scan", "core_clk", "cfg_clk"))]
     scan_enable = " ".join(f"( {flop} SE )" for flop in flops if not (case == "plain_flop" and flop == "flop_3"))
     nets.append(f"    - scan_en ( PIN scan_en ) {scan_enable} ;\n")
-    core_flops = flops[:15]
-    cfg_flops = ["flop_15", "flop_extra"]
+    core_flops = flops[:CHAINS - 1]
+    cfg_flops = [f"flop_{CHAINS - 1}", "flop_extra"]
     nets.append("    - core_clk ( PIN core_clk ) " + " ".join(f"( {flop} CLK )" for flop in core_flops) + " ;\n")
     nets.append("    - cfg_clk ( PIN cfg_clk ) " + " ".join(f"( {flop} CLK )" for flop in cfg_flops) + " ;\n")
-    for index in range(16):
-        chain = [f"flop_{index}"] + (["flop_extra"] if index == (0 if case == "mixed_chain" else 15) else [])
+    for index in range(CHAINS):
+        chain = [f"flop_{index}"] + (["flop_extra"] if index == (0 if case == "mixed_chain" else CHAINS - 1) else [])
         net, source = f"scan_in[{index}]", f"( PIN scan_in[{index}] )"
         for flop in chain:
             load = "" if case == "plain_flop" and flop == "flop_3" else f"( {flop} SI )"
