@@ -84,3 +84,10 @@ load_ff = 4.0
 figure = "lane_cycles_per_visibility_facet"
 value = "bench_cycles_per_visibility_facet * bench_row_lanes"
 max = 8.0
+
+# Outline fixed at RTL freeze: 269.082 x 201.96 um (4:3 at 62% utilization of the
+# routed area, keep-out included), 54,343.8 um2
+[[goal]]
+figure = "die_area_um2"
+min = 54340.0
+max = 54348.0
