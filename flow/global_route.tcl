@@ -38,8 +38,9 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold buffers go in beside the driver, and some then drove a long wire to an SRAM pin alone,
-# over the slew limit at SS once extracted. Slew is repaired again with a margin, then hold, and
-# then slew once more for the few buffers that the second hold repair adds.
+# over the slew limit at SS once extracted. Slew is repaired again with a margin, then hold.
+# A slew repair after the last hold repair buffered a padded path on the layout of commit
+# 47fba09 and left 0.4 ps of hold at FF, so the stage ends on hold, twice round.
 proc repair_slew {} {
   set_dont_use $::env(HOLD_CELLS)
   unset_case_analysis [get_ports scan_en]
@@ -47,9 +48,10 @@ proc repair_slew {} {
   set_case_analysis 0 [get_ports scan_en]
   unset_dont_use $::env(HOLD_CELLS)
 }
-repair_slew
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_slew
+foreach round {1 2} {
+  repair_slew
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 check_placement -verbose

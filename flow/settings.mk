@@ -79,13 +79,19 @@ export CLOCK_LAYER = M5
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
-export SRAM_CLOCK_RADIUS = 60
+export CLOCK_HANG_RADIUS = 60
+export SRAM_NET_BUFFER = BUFx12f_ASAP7_75t_R
+# A leaf buffer later than the leaves' mean by more than this moves to an earlier branch net.
+export CLOCK_LEAF_WINDOW = 10
+# The SRAM clocks lead the registers' mean, which the 50 ps hold time of the SRAM inputs needs
+# more than their setup, since the read paths out of the SRAMs had 230 ps or more to spare.
+export SRAM_CLOCK_ADVANCE = 20
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # Hold repair may use the delay cells that DONT_USE_CELLS bars elsewhere. With buffers alone
-# it added about 11,000 cells, most of them for the 50 ps hold time of the SRAM inputs, and
-# with the delay cells about 6,500.
+# it added about 11,000 cells, and with the delay cells 7,191, of which 3,132 pad scan inputs
+# and 1,731 SRAM write data. With the SRAM clocks ahead it adds 5,987 (runs/clock_tree.rst).
 export HOLD_CELLS = $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 
 # Routing
