@@ -133,9 +133,14 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) flow/abstract.tcl
+# laypnr's bloated abstract blocks every layer over the whole block, so the keep-out is cut
+# out of its obstructions below M5 afterwards, where the parent reaches the monitor.
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) flow/abstract.tcl scripts/abstract_keep_out.py
 	mkdir -p $(@D)
-	VIEW_LEF=$@ $(TIMED) $(LOG_DIR)/10_abstract.time $(PNR) -log $(LOG_DIR)/10_abstract.log flow/abstract.tcl > /dev/null
+	VIEW_LEF=$(RESULTS_DIR)/10_abstract.lef $(TIMED) $(LOG_DIR)/10_abstract.time \
+	  $(PNR) -log $(LOG_DIR)/10_abstract.log flow/abstract.tcl > /dev/null
+	$(PYTHON_EXE) scripts/abstract_keep_out.py $(RESULTS_DIR)/10_abstract.lef $@ \
+	  --keep-out $(KEEP_OUT_AREA) --layers $(KEEP_OUT_LAYERS) > $(LOG_DIR)/10_abstract_keep_out.log
 
 # The timing views come from a copy of the constraints without set_driving_cell, because the
 # view would count the driving cell into every arc and the parent adds its own.
@@ -158,6 +163,72 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_INPUTS) flow/mode_constraints.tcl $(
 	  $(PNR) -log $(LOG_DIR)/10_sdc_$*.log flow/mode_constraints.tcl > /dev/null
 
 handoff: $(HANDOFF_VIEWS)
+
+# Read-back of the hand-off views, each view and corner in a fresh session. Every part runs
+# even when an earlier one fails, and the target fails if any did. The timing views are held
+# to the block's own timing on the routed database (laypnr) at the same corner, within
+# VIEW_TOLERANCE ps; the views themselves are read in OpenSTA.
+VIEW_CHECK_DIR ?= $(RESULTS_DIR)/view_check
+VIEW_TOLERANCE ?= 2
+CHECK_LEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+CHECK_DEF ?= $(RESULTS_DIR)/8_route.def
+STA = sta -no_splash -exit
+VIEW_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) VIEW_WORK=$(VIEW_CHECK_DIR) VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+  VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN_NAME)_func.sdc
+
+.PHONY: handoff-check handoff-check-abstract handoff-check-netlist handoff-check-timing handoff-check-spef handoff-check-sdc
+
+handoff-check: SHELL := bash
+handoff-check: $(HANDOFF_VIEWS) $(VIEW_SDC_DIR)/$(DESIGN_NAME)_func.sdc
+	status=0; \
+	for part in abstract netlist timing spef sdc; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-$$part || status=1; \
+	done; \
+	echo "hand-off views $$([ $$status = 0 ] && echo passed || echo failed) the read-back"; exit $$status
+
+handoff-check-abstract: SHELL := bash
+handoff-check-abstract:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; $(DB_PYTHON) scripts/check_abstract.py --lef $(CHECK_LEF) --def $(CHECK_DEF) 2>&1 \
+	  | grep -v '^\[INFO' | tee $(VIEW_CHECK_DIR)/abstract.log
+
+handoff-check-netlist: SHELL := bash
+handoff-check-netlist:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; $(PYTHON_EXE) scripts/check_netlist.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	  --final $(RESULTS_DIR)/$(DESIGN_NAME)_final.v --def $(RESULTS_DIR)/8_route.def 2>&1 | tee $(VIEW_CHECK_DIR)/netlist.log
+
+handoff-check-timing: SHELL := bash
+handoff-check-timing:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; status=0; \
+	for corner in slow fast; do \
+	  figures=$(VIEW_CHECK_DIR)/figures_$$corner.tsv; rm -f $$figures; \
+	  $(VIEW_CHECK_ENV) VIEW_CHECK=block VIEW_CORNER=$$corner VIEW_FIGURES=$$figures \
+	    $(PNR) -log $(VIEW_CHECK_DIR)/block_$$corner.log scripts/check_views.tcl > /dev/null || status=1; \
+	  $(VIEW_CHECK_ENV) VIEW_CHECK=model VIEW_CORNER=$$corner VIEW_FIGURES=$$figures \
+	    $(STA) scripts/check_views.tcl 2>&1 | grep -v '^Warning 1212' | tee $(VIEW_CHECK_DIR)/timing_$$corner.log || status=1; \
+	done; exit $$status
+
+handoff-check-spef: SHELL := bash
+handoff-check-spef:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; status=0; \
+	for corner in slow fast; do \
+	  $(VIEW_CHECK_ENV) VIEW_CHECK=spef VIEW_CORNER=$$corner $(STA) scripts/check_views.tcl 2>&1 \
+	    | grep -v '^Warning 1212' | tee $(VIEW_CHECK_DIR)/spef_$$corner.log || status=1; \
+	done; exit $$status
+
+# The functional constraints are also timed with the SS parasitics, for the worst slack.
+handoff-check-sdc: SHELL := bash
+handoff-check-sdc:
+	mkdir -p $(VIEW_CHECK_DIR)
+	set -o pipefail; status=0; \
+	for mode in func shift; do \
+	  spef=; if [ $$mode = func ]; then spef=VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_ss.spef; fi; \
+	  env $(VIEW_CHECK_ENV) VIEW_CHECK=sdc VIEW_MODE=$$mode VIEW_CORNER=slow $$spef $(STA) scripts/check_views.tcl 2>&1 \
+	    | grep -v '^Warning 1212' | tee $(VIEW_CHECK_DIR)/sdc_$$mode.log || status=1; \
+	done; exit $$status
 
 layout_report: $(LOG_DIR)/5_place_report.log
 
