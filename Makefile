@@ -48,16 +48,19 @@ model-test:
 # check, and the final netlist against the RTL
 ci: model-test bench mutants route gds early layout_check final-equiv
 
-# The whole level and the whole sign-off run. Own checks run first and their result is
-# kept, so that the sign-off run goes ahead and make still fails on a miss of either.
+# The whole level and the whole sign-off run. Own checks and the read-back of the hand-off
+# views run first and their result is kept, so that the sign-off run goes ahead and make still
+# fails on a miss of any of them. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: route gds handoff
 	status=0; $(MAKE) own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) handoff-check || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
 	exit $$status
 
-# The same run, writing its figures to runs/signoff.csv
-signoff-record: route gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
