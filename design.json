@@ -73,9 +73,9 @@
       "+test=random +seed=2",
       "+test=fullscale",
       "+test=edges",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=both_reset",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=cfg_reset +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+13",
       "+test=markers",
       "+test=tables",
       "+test=order",

@@ -494,6 +494,15 @@ module aquifer_dgr_tb;
     advance();
   endfunction
 
+  // The design's invariants hold once the core reset has acted. From a random start the reset synchronizer
+  // that guards them is random for two edges as well, so they are switched off until the first core reset
+  // has been applied and released.
+  initial begin
+    $assertoff;
+    wait (core_reset_edge >= 0 && core_rst_n === 1'b1);
+    $asserton;
+  end
+
   always @(posedge core_clk) begin
     core_edge++;
     core_monitor();
@@ -677,6 +686,10 @@ module aquifer_dgr_tb;
   longint last_take_edge = -100;
   bit take_unknown = 1;
   realtime host_free_time = -1.0;
+  realtime host_raise_time = -1.0;
+  realtime cfg_rise_time = -1.0;
+  realtime core_rise_time = -1.0;
+  longint core_rise_edge = -1;
   int accesses = 0;
 
   function automatic void cfg_monitor();
@@ -790,6 +803,7 @@ module aquifer_dgr_tb;
     host_answered = 0;
     host_abandon = 0;
     host_raise_core_edge = core_edge;
+    host_raise_time = $realtime;
     host_raises++;
     if (write && address == ADDR_START) start_pending_length = int'(data[8:0]) + 1;
     answered = 0;
@@ -972,6 +986,7 @@ module aquifer_dgr_tb;
     repeat (cycles) @(posedge cfg_clk);
     #(CFG_DRIVE_NS);
     cfg_rst_n = 1'b1;
+    cfg_rise_time = $realtime;
     host_free_time = $realtime;
     take_unknown = 1;
   endtask
@@ -1163,6 +1178,253 @@ module aquifer_dgr_tb;
     cfg_wait(8);
     cfg_rst_n = 1'b1;
     core_wait(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets from the simulator's random start, at their minimum lengths
+
+  // Every output comes from a register, so before the first edge the outputs show the start state. The
+  // reset runs ask for a random one (+verilator+rand+reset+2), and all zeros mean that it was not given.
+  task automatic check_random_start();
+    logic [100:0] outputs;
+    outputs = {pred_valid, pred_data, vis_ready, fill_ready, cfg_ack, cfg_rdata, cfg_err};
+    if ($isunknown(outputs))
+      fail("outputs unknown before the first edge, where this run needs a random two-state start");
+    else if (outputs == '0) fail("outputs all zero before the first edge, where this run needs a random start");
+    else $display("start state: outputs %h before the first edge", outputs);
+  endtask
+
+  function automatic bit listed(int values [$], int value);
+    foreach (values[k]) if (values[k] == value) return 1;
+    return 0;
+  endfunction
+
+  // a kernel phase of the given table that neither the pools nor the list hold
+  function automatic int fresh_phase(bit table_v, int used [$]);
+    int phase;
+    do phase = random_range(0, 255);
+    while (listed(used, phase) || listed(table_v ? kernel_pool_v : kernel_pool_u, phase));
+    return phase;
+  endfunction
+
+  // phases and origins for a plan that is offered before the tables can be written
+  function automatic void pick_tables(int phases);
+    origin_u = random_range(-1400, 1300);
+    origin_v = random_range(-1400, 1300);
+    kernel_pool_u.delete();
+    kernel_pool_v.delete();
+    while (kernel_pool_u.size() < phases) kernel_pool_u.push_back(fresh_phase(0, kernel_pool_u));
+    while (kernel_pool_v.size() < phases) kernel_pool_v.push_back(fresh_phase(1, kernel_pool_v));
+  endfunction
+
+  task automatic program_picked(int facets, int first_u);
+    for (int k = first_u; k < kernel_pool_u.size(); k++) program_kernel(0, kernel_pool_u[k], random_kernel_entry(600));
+    foreach (kernel_pool_v[k]) program_kernel(1, kernel_pool_v[k], random_kernel_entry(600));
+    for (int f = 0; f < facets; f++)
+      program_facet(f, make_facet(random_word(), random_word(), random_word(), origin_u + random_range(-6, 6),
+                                  origin_v + random_range(-6, 6)));
+  endtask
+
+  // Called at a core edge. The plan is queued before this edge's drive step, so its first record and
+  // beat are offered in the same step as the pin rises.
+  task automatic release_core(Plan plan);
+    #(CORE_DRIVE_NS / 2);
+    if (plan != null) begin
+      queue_records(plan);
+      queue_tiles(plan);
+    end
+    #(CORE_DRIVE_NS / 2);
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+    core_rise_edge = core_edge;
+  endtask
+
+  // called at a cfg edge; the next request is raised in the same step as the pin rises
+  task automatic release_cfg();
+    #(CFG_DRIVE_NS);
+    cfg_rst_n = 1'b1;
+    cfg_rise_time = $realtime;
+    host_free_time = $realtime;
+    take_unknown = 1;
+  endtask
+
+  function automatic void check_first_request(realtime rise_time, string what);
+    if (host_raise_time != rise_time)
+      fail($sformatf("bench error: %s raised at %0t, not with the reset pin at %0t", what, host_raise_time, rise_time));
+  endfunction
+
+  // A beat offered from the first cycle after core_rst_n rises is taken at the fourth edge, since the
+  // ready is low only until the third and nothing else holds it off.
+  task automatic check_first_beat();
+    int waited;
+    waited = 0;
+    while (tile_first_edges.size() == 0 && waited < 20) begin
+      core_wait(1);
+      waited++;
+    end
+    if (tile_first_edges.size() == 0) fail("no fill beat taken after the core reset");
+    else if (tile_first_edges[0] != core_rise_edge + 4)
+      fail($sformatf("first fill beat after the core reset taken at edge %0d, expected %0d, the fourth after the rise",
+                     tile_first_edges[0], core_rise_edge + 4));
+  endtask
+
+  // Both pins low from power-up, each sampled low by exactly its minimum count of edges (4 of core_clk,
+  // 6 of cfg_clk). A tile and a batch's records are offered in the first cycle after core_rst_n rises,
+  // and a table write is raised in the first cycle after cfg_rst_n rises, which the batch then reads.
+  task automatic power_up_together();
+    Plan plan;
+    Batch batch;
+    logic [95:0] entry;
+    logic [11:0] base;
+    pick_tables(3);
+    plan = random_plan(random_range(4, 16), 2);
+    plan.records[0][7:0] = 8'(kernel_pool_u[0]);
+    fork
+      begin
+        repeat (4) @(posedge core_clk);
+        release_core(plan);
+      end
+      begin
+        repeat (6) @(posedge cfg_clk);
+        release_cfg();
+      end
+    join
+    base = BASE_KERNEL_U | 12'(kernel_pool_u[0] << 2);
+    entry = random_kernel_entry(600);
+    write_ok(base | 12'd1, entry[63:32]);
+    check_first_request(cfg_rise_time, "table write");
+    write_ok(base, entry[31:0]);
+    write_ok(base | 12'd2, entry[95:64]);
+    program_picked(2, 1);
+    check_first_beat();
+    check_status(0);
+    start_plan(plan, EXPECT_OK, batch);
+    wait_done(50000);
+    check_status(0);
+  endtask
+
+  // cfg_rst_n alone from power-up, with the core running from its random start, then core_rst_n alone.
+  // Each is sampled low by exactly its minimum count of edges, and every port is accessed in the first
+  // cycle after each one ends.
+  task automatic power_up_one_by_one();
+    Plan plan;
+    Batch batch;
+    logic [31:0] read_data;
+    bit error;
+    core_rst_n = 1'b1;
+    repeat (6) @(posedge cfg_clk);
+    release_cfg();
+    read_reg(ADDR_ID, EXPECT_OK, read_data, error);
+    check_first_request(cfg_rise_time, "ID read");
+
+    pick_tables(3);
+    plan = random_plan(random_range(4, 16), 2);
+    @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    release_core(plan);
+    host_free_time = $realtime;
+    read_reg(ADDR_STATUS, EXPECT_ANY, read_data, error);
+    check_first_request(core_rise_time, "STATUS read");
+    if (!error && read_data !== 32'd0) fail($sformatf("STATUS %h in the first cycle after a core reset", read_data));
+    check_first_beat();
+    program_picked(2, 0);
+    check_status(0);
+    start_plan(plan, EXPECT_OK, batch);
+    wait_done(50000);
+    check_status(0);
+  endtask
+
+  // cfg_rst_n at its minimum length from power-up while the core is held in reset. Requests raised in the
+  // first cycle after it are refused, and the core then leaves reset with nothing started.
+  task automatic power_up_cfg_first();
+    logic [31:0] read_data;
+    bit error;
+    repeat (6) @(posedge cfg_clk);
+    release_cfg();
+    write_reg(ADDR_START, random_word() & 32'h003F_01FF, EXPECT_ERR, error);
+    check_first_request(cfg_rise_time, "START");
+    read_reg(ADDR_ID, EXPECT_ERR, read_data, error);
+    @(posedge core_clk);
+    #(CORE_DRIVE_NS);
+    core_rst_n = 1'b1;
+    core_rise_time = $realtime;
+    host_free_time = $realtime;
+    read_reg(ADDR_STATUS, EXPECT_ANY, read_data, error);
+    if (!error && read_data !== 32'd0) fail($sformatf("STATUS %h in the first cycle after a core reset", read_data));
+    core_wait(4);
+    check_status(0);
+  endtask
+
+  // Both pins fall in one step, core_rst_n for 4 core_clk cycles and cfg_rst_n for exactly 6 cfg_clk
+  // cycles. The next request is raised as cfg_rst_n rises.
+  task automatic pulse_both_resets();
+    fork
+      pulse_core_reset(4);
+      begin
+        cfg_rst_n = 1'b0;
+        host_abandon = 1;
+        cfg_req = 1'b0;
+        #(12 * CFG_HALF_NS);
+        cfg_rst_n = 1'b1;
+        cfg_rise_time = $realtime;
+        host_free_time = $realtime;
+        take_unknown = 1;
+      end
+    join
+  endtask
+
+  // The last part of a kernel U entry, with a reset (kind 0: cfg_rst_n, kind 1: both) starting offset
+  // cycles of its clock after the request is raised. The entry is written beforehand, so a refused write
+  // must leave it as it was. An answered write must have been done. An unanswered one may or may not have
+  // been, and the caller writes it again.
+  task automatic interrupted_kernel_write(int phase, int kind, int offset, output logic [95:0] entry,
+                                          output bit answered);
+    logic [11:0] base;
+    logic [31:0] read_data;
+    bit error;
+    int target;
+    base = BASE_KERNEL_U | 12'(phase << 2);
+    program_kernel(0, phase, random_kernel_entry(700));
+    entry = random_kernel_entry(700);
+    write_ok(base, entry[31:0]);
+    write_ok(base | 12'd1, entry[63:32]);
+    target = host_raises + 1;
+    fork
+      cfg_access(1, base | 12'd2, entry[95:64], read_data, error, answered);
+      begin
+        wait (host_raises == target);
+        if (kind == 0) begin
+          repeat (offset) @(posedge cfg_clk);
+          if (offset > 0) #(CFG_DRIVE_NS);
+          pulse_cfg_reset(6);
+        end else begin
+          repeat (offset + 1) @(posedge core_clk);
+          #(CORE_DRIVE_NS);
+          pulse_both_resets();
+        end
+      end
+    join
+  endtask
+
+  // one batch whose records read the swept kernel phases
+  task automatic read_swept(int phases_u [$], int phases_v [$]);
+    Plan plan;
+    logic [63:0] record;
+    plan = new;
+    plan.length = phases_u.size();
+    plan.facets = 1;
+    foreach (phases_u[k]) begin
+      record = random_record(k == phases_u.size() - 1);
+      record[19:0] = coordinate(origin_u + 3 + random_range(0, 56), phases_u[k]);
+      if (k < phases_v.size()) record[39:20] = coordinate(origin_v + 3 + random_range(0, 56), phases_v[k]);
+      plan.records.push_back(record);
+    end
+    plan.tiles.push_back(make_tile(TILE_RANDOM, {random_word(), random_word()}));
+    run_plan(plan);
+    wait_done(50000);
+    check_status(0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1748,6 +2010,46 @@ module aquifer_dgr_tb;
     run_plan(plan);
     wait_done(50000);
     check_status(0);
+
+    core_reset_first_cycle();
+  endtask
+
+  // A START, a record and a fill beat, all raised in the first cycle after a core reset of minimum length,
+  // with the reset placed at each core cycle of one cfg_clk period. The START is refused if the core sees
+  // it while still in reset, and is then raised again.
+  task automatic core_reset_first_cycle();
+    Plan plan;
+    Batch batch;
+    int performed;
+
+    performed = 0;
+    vis_stall_percent = 0;
+    fill_stall_percent = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      wait_done(50000);
+      cfg_wait(8);
+      plan = random_plan(random_range(2, 12), 1);
+      repeat (offset + 1) @(posedge core_clk);
+      #(CORE_DRIVE_NS);
+      core_rst_n = 1'b0;
+      flush_sources();
+      repeat (4) @(posedge core_clk);
+      release_core(plan);
+      host_free_time = $realtime;
+      start_plan(plan, EXPECT_ANY, batch);
+      check_first_request(core_rise_time, "START");
+      if (batch != null) begin
+        performed++;
+      end else begin
+        if (records.size() != 0) fail("record taken for a START that was refused");
+        start_plan(plan, EXPECT_OK, batch);
+      end
+      check_first_beat();
+      wait_done(50000);
+      check_status(0);
+    end
+    $display("START in the first cycle after a core reset: %0d of 6 performed", performed);
+    if (performed == 0) fail("no START raised in the first cycle after a core reset was performed");
   endtask
 
   task automatic test_cfg_reset();
@@ -1824,6 +2126,43 @@ module aquifer_dgr_tb;
     run_plan(random_plan(20, 2));
     wait_done(50000);
     check_status(0);
+
+    cfg_reset_write_sweep();
+  endtask
+
+  // cfg resets at each cfg_clk cycle of a kernel write while idle. The first request after each one writes
+  // a witness entry of table V, and the closing batch reads both the swept and the witness entries.
+  task automatic cfg_reset_write_sweep();
+    int phases_u [$];
+    int phases_v [$];
+    int phase;
+    int witness_phase;
+    int answered_count;
+    bit answered;
+    logic [95:0] entry;
+    logic [95:0] witness;
+    logic [11:0] base;
+
+    wait_done(50000);
+    answered_count = 0;
+    for (int offset = 0; offset <= 8; offset++) begin
+      phase = fresh_phase(0, phases_u);
+      phases_u.push_back(phase);
+      interrupted_kernel_write(phase, 0, offset, entry, answered);
+      answered_count += answered;
+      witness_phase = fresh_phase(1, phases_v);
+      phases_v.push_back(witness_phase);
+      witness = random_kernel_entry(700);
+      base = BASE_KERNEL_V | 12'(witness_phase << 2);
+      write_ok(base | 12'd1, witness[63:32]);
+      check_first_request(cfg_rise_time, "table write");
+      write_ok(base, witness[31:0]);
+      write_ok(base | 12'd2, witness[95:64]);
+      if (!answered) program_kernel(0, phase, entry);
+    end
+    $display("cfg reset in a kernel write: %0d of 9 answered", answered_count);
+    if (answered_count == 0 || answered_count == 9) fail("cfg reset write sweep did not reach both outcomes");
+    read_swept(phases_u, phases_v);
   endtask
 
   task automatic test_both_reset();
@@ -1859,22 +2198,7 @@ module aquifer_dgr_tb;
         begin
           wait (host_raises == target);
           core_wait(random_range(round == 0 ? 1 : 200, round == 0 ? 20 : 900));
-          fork
-            pulse_core_reset(4);
-            begin
-              realtime began;
-              began = $realtime;
-              cfg_rst_n = 1'b0;
-              host_abandon = 1;
-              cfg_req = 1'b0;
-              repeat (6) @(posedge cfg_clk);
-              if ($realtime - began < 6 * 2 * CFG_HALF_NS) @(posedge cfg_clk);
-              #(CFG_DRIVE_NS);
-              cfg_rst_n = 1'b1;
-              host_free_time = $realtime;
-              take_unknown = 1;
-            end
-          join
+          pulse_both_resets();
         end
       join
       read_reg(ADDR_STATUS, EXPECT_OK, read_data, error);
@@ -1885,6 +2209,39 @@ module aquifer_dgr_tb;
       wait_done(50000);
     end
     check_status(0);
+
+    both_reset_write_sweep();
+  endtask
+
+  // Both resets together at their minimum lengths, started at each core cycle of a kernel write and a few
+  // beyond. The first request after each is a STATUS read, which must find the status clear.
+  task automatic both_reset_write_sweep();
+    int phases [$];
+    int empty [$];
+    int phase;
+    int span;
+    int answered_count;
+    bit answered;
+    logic [95:0] entry;
+    logic [31:0] read_data;
+    bit error;
+
+    wait_done(50000);
+    access_length(span);
+    answered_count = 0;
+    for (int offset = 0; offset <= span + 6; offset++) begin
+      phase = fresh_phase(0, phases);
+      phases.push_back(phase);
+      interrupted_kernel_write(phase, 1, offset, entry, answered);
+      answered_count += answered;
+      read_reg(ADDR_STATUS, EXPECT_OK, read_data, error);
+      check_first_request(cfg_rise_time, "STATUS read");
+      if (!error && read_data !== 32'd0) fail($sformatf("STATUS %h after both resets", read_data));
+      if (!answered) program_kernel(0, phase, entry);
+    end
+    $display("both resets in a kernel write: %0d of %0d answered", answered_count, span + 7);
+    if (answered_count == 0 || answered_count == span + 7) fail("both-reset sweep did not reach both outcomes");
+    read_swept(phases, empty);
   endtask
 
   task automatic test_markers();
@@ -2318,7 +2675,21 @@ module aquifer_dgr_tb;
       default: watchdog_edges = 150000;
     endcase
     $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, core_period_ns);
-    reset_both_at_start();
+    case (test_name)
+      "core_reset": begin
+        check_random_start();
+        power_up_one_by_one();
+      end
+      "cfg_reset": begin
+        check_random_start();
+        power_up_cfg_first();
+      end
+      "both_reset": begin
+        check_random_start();
+        power_up_together();
+      end
+      default: reset_both_at_start();
+    endcase
     case (test_name)
       "smoke": test_smoke();
       "random": test_random();
