@@ -653,9 +653,55 @@ the north edge. The south edge has no pins.
 Signals route on M1 to M7. The supply straps are on M8 (horizontal) and M9
 (vertical), which are the block's power pins.
 
-The core clock enters at the middle of the north edge. The tree's wire
-parasitics are set for M5, and the SRAM clock pins hang on the register tree,
-so the SRAMs and the flops that capture their data see the same latency.
+Clocking
+~~~~~~~~
+
+``core_clk`` enters at the middle of the north edge. Its root buffer sits
+beside the pin and drives a trunk down to the centre of the core, where the
+tree splits west and east and then into the regions of the data flow: the
+grid bank row along the south edge, the two lanes, the rotation unit east of
+centre, the batch and accumulation buffers in the north corners, and the
+port registers along the west and east edges. Below the trunk the tree is
+built by the tool from clusters of up to 30 registers within 40 um, mostly
+with BUFx10 leaf buffers, 7 to 9 buffers deep. It is bounded to 20 ps of
+skew, and the clock wires are estimated on M5 and routed on M4 to M7.
+
+Every SRAM clock passes through a clock gate of its own (the wrapper's
+ICGx8DC, upsized from the one synthesis gives, to keep the slew at the SRAM
+pin within the limit). The gates leave the tree while it is built, because
+the tool would otherwise balance them as a separate macro tree. Afterwards
+each gate is hung on the tree net that clocks its SRAM 20 ps ahead of the
+registers' mean. The SRAM inputs need 50 ps of hold at every corner, while
+the paths out of the SRAMs have over 200 ps of setup slack, so the early
+clock saves hold cells. The delay that a gate's load adds to the registers
+below a net counts against that net, and the buffer driving a gate is made
+at least BUFx12f. A gate and its wire on a small branch buffer once held
+three leaves of the west port registers 30 ps late. After the gates are
+hung, every leaf buffer that arrives more than 10 ps after the leaves' mean
+moves to an earlier branch nearby.
+
+The port budgets count from the mean clock arrival at the port registers, so
+those registers must stay within 5% of the period (35.45 ps) of that mean at
+every corner and mode. ``cfg_clk`` has a tree of its own, 3 buffers deep,
+for its 84 registers on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (layout of commit 74abff5, extracted, SS)
+     - value
+   * - core_clk insertion, registers
+     - 330.3 to 356.5 ps, mean 339.8 ps
+   * - core_clk skew, registers (``make clock-tree``)
+     - 26.2 ps
+   * - core_clk skew at FF
+     - 20.8 ps
+   * - SRAM clock pins
+     - 21 to 42 ps ahead of the registers' mean
+   * - port registers, largest distance from their mean
+     - 12.1 ps at SS, 9.3 ps at TT, 7.7 ps at FF
+   * - cfg_clk insertion and skew
+     - 133.8 to 136.9 ps, 3.0 ps
 
 Power
 ~~~~~

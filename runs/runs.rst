@@ -199,3 +199,43 @@ record, named in the last column.
      - 0
      - 32,805
      - signoff_second.rst
+   * - SRAM clocks ahead, late leaves moved, route stage ends on hold
+     - 74abff5
+     - clock tree
+     - +3.6
+     - 0
+     - +19.3 / +10.0
+     -
+     -
+     -
+     - clock_tree.rst
+   * - same
+     -
+     - global route
+     - +17.3
+     - 0
+     - +20.4 / +10.1
+     - 0
+     -
+     -
+     -
+   * - same
+     -
+     - detailed route
+     - +20.0
+     - 0
+     - +19.5 / +9.7
+     - 0
+     - 0
+     - 32,644 (61.9%)
+     -
+   * - same, sign-off clocks, slack and electrical only
+     - 74abff5
+     - sign-off
+     - +23.1
+     - 0
+     - +9.6 (FF)
+     - 0
+     -
+     -
+     - clock_tree.rst

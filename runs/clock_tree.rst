@@ -1,0 +1,119 @@
+The core_clk tree and the hold cells
+====================================
+
+The whole sign-off run of commit 47fba09 failed one clocks item,
+``port_skew/func/SS/core_clk`` at 43.5 ps against 35.45 ps, on
+``u_batch_buffer.vis_ready``. The core_clk skew had risen from 35 ps on the
+layout of commit 34b567d to 62 ps, and hold at FF passed by only 0.4 ps. This
+record covers the diagnosis on that layout and the tree that replaced it, as
+committed in 74abff5.
+
+Diagnosis
+---------
+
+We listed every leaf net of the routed layout with the mean, earliest and
+latest arrival of its registers (extracted parasitics, SS, no derate) and the
+chain of buffers up to the root. All but three of the 474 upright leaves
+arrived between 329 and 357 ps. The three late ones were::
+
+     mean    min    max  sinks  leaf
+    383.8  382.9  384.9     30  clknet_leaf_36_core_clk
+    387.1  385.9  387.7     30  clknet_leaf_35_core_clk
+    390.8  390.1  391.6     30  clknet_leaf_34_core_clk
+
+They shared one branch, a BUFx4 (``clkbuf_5_0_0``) driving a BUFx8
+(``clkbuf_6_1__f``) driving the three leaf buffers, with 83 ps of slew at the
+leaf inputs. That BUFx4's parent net also carried the gate of batch buffer
+bank 0, which the flow had hung there after the tree was built. The three
+leaves clock the phase unit's registers and the west port registers, among
+them ``vis_ready``.
+
+Run again at commit 5d36e34 with the flow unchanged, the tree builder made the
+same kind of branch elsewhere. The timer's placement estimate showed the
+leaf outputs within 10 ps of each other right after the tree was built, and
+43 ps apart once the SRAM gates had been hung. So the cause is the SRAM gates, each
+with its wire, loading small branch buffers. The tree builder balances the
+tree before the gates are added, and nothing balanced it again.
+
+Fix
+---
+
+The flow's clock tree stage (``flow/cts.tcl``) now does three things after the
+tree is built. Each SRAM gate is hung on the tree net that clocks its SRAM
+``SRAM_CLOCK_ADVANCE`` (20 ps) ahead of the registers' mean, where the delay
+the gate adds to the registers below a candidate net counts against that net.
+The branch buffers that drive SRAM gates are made at least BUFx12f. Then every
+leaf buffer whose output is more than ``CLOCK_LEAF_WINDOW`` (10 ps) later than
+the leaves' mean moves to a nearby branch net that brings it to the mean (10
+leaves on this layout).
+
+The SRAM clocks lead because their inputs need 50 ps of hold at every corner.
+On the layout of 47fba09, the read paths out of the SRAMs had 230 to 375 ps of
+setup slack and the paths into them 18 to 258 ps. Of the 7,191 hold cells on
+that layout, 3,132 padded scan inputs and 1,731 SRAM write data.
+
+The global route stage now ends on hold repair. It used to end on a slew
+repair, which buffered a padded path and left 0.4 ps of hold at FF on grid
+bank 5's ``wd_in[47]``. The stage now repairs slew and then hold, twice.
+
+Runs that decided it
+--------------------
+
+A first try moved late leaves before the SRAM gates were hung. It found none
+late, and after routing the skew was 39.2 ps, with 62 leaves 16 to 30 ps after
+the leaves' mean of 339 ps, below a BUFx4 that had taken an SRAM gate. A
+second try hung the gates first and moved the late leaves after. It moved
+more than 20 leaves onto a few branch nets, which then ran late themselves,
+and we stopped it at the tree stage. The third try, committed, strengthens
+the nine branch buffers that take gates, which brings the leaf outputs from
+43 ps apart down to 27 ps, and moves the 10 leaves that remain late, which
+leaves them 19 ps apart (placement estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of 47fba09
+     - layout of 74abff5
+   * - core_clk skew at SS, ``make clock-tree`` (ps)
+     - 62.2
+     - 26.2
+   * - core_clk insertion at SS (ps)
+     - 329.4 to 391.6
+     - 330.3 to 356.5
+   * - SRAM clock pins from the registers' mean (ps)
+     - -29.8 to +13.9
+     - -41.5 to -21.3
+   * - port skew, func SS core_clk, sign-off (ps)
+     - 43.5 (fail)
+     - 12.1
+   * - hold cells (HB1 to HB4)
+     - 7,191
+     - 5,987
+   * - of them on scan inputs / SRAM write data / D pins
+     - 3,132 / 1,731 / 1,516
+     - 2,981 / 1,394 / 1,387
+   * - setup at SS, route stage (ps)
+     - +18.3
+     - +20.0
+   * - hold at SS / FF, route stage (ps)
+     - +19.3 / +4.8
+     - +19.5 / +9.7
+   * - sign-off slack: setup SS / hold FF (ps)
+     - +26.1 / +0.4
+     - +23.1 / +9.6
+   * - routed utilization
+     - 62.4%
+     - 61.9%
+
+The sign-off figures for 74abff5 come from ``signoff run --only
+clocks,slack,electrical`` on that layout. All three passed: clocks 16 of 17
+items, the 17th being the pending row for port skew, which that run found
+nothing under. The port registers' skew was 12.1 ps at SS, 9.3 ps at TT and
+7.7 ps at FF, all at ``u_grid_fill.input_data[146]``. The largest clock slew
+was 27.9 ps at TT against 60 ps.
+
+Hold cells still number about 6,000. Half pad scan inputs, where a chain
+joins flops on leaves that arrive a few picoseconds apart, and the margin of
+10 ps plus the 8 ps hold uncertainty applies to every such hop. Ordering the
+chains by leaf net was not tried.
