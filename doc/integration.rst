@@ -55,7 +55,7 @@ other cell. Neither contains clock uncertainty. ``scan_en`` has no arcs,
 because the functional mode holds it low, so shift timing is checked on the
 netlist with the shift constraints. The SRAM models are the kit's estimates
 (typical view only), so every figure whose path passes through an SRAM is an
-estimate. In the layout of commit 47fba09 every port is registered ahead of
+estimate. In the layout of the release run (commit 16eaa67) every port is registered ahead of
 or behind the SRAMs, so no port arc passes through one, but the minimum
 period of ``core_clk`` in each view comes from internal paths and is an
 estimate.
@@ -74,7 +74,7 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff-check`` runs the parts below one after another and fails if
-any of them fails. The results are from the layout of commit 47fba09.
+any of them fails. The results are from the release run (commit 16eaa67).
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +90,13 @@ any of them fails. The results are from the layout of commit 47fba09.
        65 east, 121 north); ``VDD`` on 38 M8 and 33 M9 straps, ``VSS`` on 37
        and 34, every strap a pin and every pin shape on a strap; M1 to M4
        blocked over exactly the outline less the keep-out, M5 to M9 over the
-       whole outline; the DEF holds no instance and none of its 1,497,418
+       whole outline; the DEF holds no instance and none of its 1,468,134
        routed shapes on M1 to M4 in the keep-out
    * - netlist
      - a text comparison with the DEF
      - the DEF's components and pins, and the final netlist byte for byte
-     - 91,249 instances (15 SRAMs), none of them fill or tap, equal to the
-       179,779 components of the DEF less its 88,530 fill and tap cells
+     - 88,542 instances (15 SRAMs), none of them fill or tap, equal to the
+       179,300 components of the DEF less its 90,758 fill and tap cells
    * - timing
      - OpenSTA, the view as the only cell under a top with the block's ports
      - the block's own timing on the routed database with its extraction and
@@ -105,15 +105,15 @@ any of them fails. The results are from the layout of commit 47fba09.
    * - parasitics
      - OpenSTA on the hand-off netlist with the corner's Liberty
      - ``report_parasitic_annotation``
-     - 100,509 nets; every driver with a load annotated; 510 drivers without
+     - 97,812 nets; every driver with a load annotated; 510 drivers without
        a load (unused adder and SRAM outputs) have no parasitics
    * - constraints
      - OpenSTA on the hand-off netlist with the kit's and the SRAM Liberty at
        SS
-     - no warning or error on reading, no ``source`` or helper procedure, both
+     - no warning or error on reading, no ``source`` or port-reference procedure, both
        clocks defined
      - both modes read cleanly, 1,012 port delays each with a reference pin;
-       the functional mode with the SS parasitics gives 18.3 ps of setup
+       the functional mode with the SS parasitics gives 20.1 ps of setup
        slack, as the routed database does
 
 The timing figures are taken for a few ports of each edge and both clocks:
@@ -127,9 +127,9 @@ The timing figures are taken for a few ports of each edge and both clocks:
 the time at the port and the slack. The view is then timed with the same
 constraints and the same port times, and each setup, hold and clock-to-output
 figure must agree within 2 ps. A figure is marked as an SRAM estimate when its
-path in the block passes through an SRAM. In the layout of commit 47fba09
-the largest difference was 0.80 ps at SS (``fill_ready`` clock-to-output) and
-0.29 ps at FF, and the setup and hold figures agreed within 0.01 ps. Some of
+path in the block passes through an SRAM. In the release run (commit 16eaa67)
+the largest difference was 0.71 ps at SS (``vis_ready`` clock-to-output) and
+0.22 ps at FF (``pred_data[0]``), and the setup and hold figures agreed within 0.01 ps. Some of
 the figures (ps, arcs at zero input slew):
 
 .. list-table::
@@ -143,34 +143,34 @@ the figures (ps, arcs at zero input slew):
      - FF view
    * - ``vis_valid``
      - setup / hold
-     - -1.11 / 191.78
-     - -1.12 / 191.78
-     - -23.81 / 120.20
-     - -23.81 / 120.20
+     - 47.05 / 155.00
+     - 47.05 / 155.00
+     - 2.35 / 103.22
+     - 2.34 / 103.22
    * - ``fill_data[0]``
      - setup / hold
-     - -103.35 / 198.89
-     - -103.35 / 198.89
-     - -78.35 / 128.30
-     - -78.35 / 128.30
+     - -98.02 / 196.37
+     - -98.02 / 196.37
+     - -75.97 / 127.68
+     - -75.97 / 127.68
    * - ``pred_data[0]``
      - clock-to-output, late / early
-     - 504.56 / 426.45
-     - 505.33 / 426.06
-     - 269.87 / 232.95
-     - 270.14 / 232.92
+     - 492.79 / 418.35
+     - 493.37 / 418.23
+     - 265.83 / 229.70
+     - 266.06 / 229.63
    * - ``cfg_addr[0]``
      - setup / hold
-     - 23.34 / 53.64
-     - 23.33 / 53.64
-     - 3.19 / 35.05
-     - 3.19 / 35.05
+     - 24.22 / 52.73
+     - 24.22 / 52.73
+     - 4.05 / 33.77
+     - 4.05 / 33.77
    * - ``cfg_rdata[0]``
      - clock-to-output, late / early
-     - 297.92 / 256.42
-     - 298.12 / 256.14
-     - 146.50 / 127.59
-     - 146.61 / 127.53
+     - 275.86 / 237.83
+     - 275.87 / 237.57
+     - 138.97 / 121.15
+     - 139.08 / 121.11
 
 The large hold figures of the west inputs come from the block's clock
 insertion delay, which the views carry in their clock tree path arcs.
@@ -197,10 +197,11 @@ Boundary
      - budget
    * - west
      - ``vis_*``, ``fill_*``
-     - 285 ps input and output delay against ``core_clk``
+     - inputs arrive 285 ps after the clock, ready outputs are needed 285 ps
+       before the next edge (``core_clk``)
    * - east
      - ``pred_*``
-     - 355 ps output delay against ``core_clk``
+     - outputs are needed 355 ps before the next edge (``core_clk``)
    * - north
      - ``cfg_*``
      - half the ``cfg_clk`` period in and out
@@ -208,24 +209,123 @@ Boundary
      - ``core_clk``, ``cfg_clk``, resets, ``scan_*``
      - scan ports at half a period of their chain's clock
 
-The port delays count from the mean clock arrival at the port registers, so
-the parent's tree must deliver ``core_clk`` at the pin with the block's own
-insertion delay in mind (322 to 357 ps at SS in the routed block). The south
-edge has no pins. The 40 x 40 um keep-out at the southwest corner holds no
-cells, pins or routing below M5, so the parent can route over it from M5 up.
+The budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. A parent that times the block with its
+Liberty views gets this automatically, because the views carry the clock
+insertion delay in their arcs. A parent that balances its own tree to the
+block must allow for the insertion and skew below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (release run, commit 16eaa67)
+     - SS
+     - FF
+   * - ``core_clk`` insertion at the registers
+     - 330.3 to 356.5 ps, skew 26.2 ps
+     - 174.9 to 195.7 ps, skew 20.8 ps
+   * - ``core_clk`` port registers, mean and largest distance from it
+     - 332.6 ps, 12.1 ps
+     - 186.8 ps, 7.7 ps
+   * - ``cfg_clk`` insertion at the registers
+     - 133.8 to 136.9 ps, skew 3.0 ps
+     - 67.6 to 69.9 ps, skew 2.3 ps
+
+The south edge has no pins. The 40 x 40 um keep-out at the southwest corner
+holds no cells, pins, or routing of the block below M5, and the abstract
+leaves it open on M1 to M4, so the parent places the process and thermal
+monitor there and reaches it on M1 to M4 from the south and west. The block's
+M5 to M9 pass over it.
+
+Power
+-----
 
 Supplies are ``VDD`` and ``VSS`` on the M8 (horizontal) and M9 (vertical)
-straps, which are the block's power pins. The block's own static IR drop,
-fed on its M9 pins, was 0.81% on VDD and 1.34% on VSS in the sign-off run of
-commit 34b567d (ideal supplies on every pin), and the parent's
-drop adds to it.
+straps, which are the block's power pins. The figures below are from the
+release run (commit 16eaa67), at TT with the activity of the sustained workload
+run. The SRAM figures rest on the kit's abstract models (typical view only)
+and the block requirements' per-macro power, so every total that includes
+them is an estimate.
 
-Resets and test
----------------
+.. list-table::
+   :header-rows: 1
 
-Both resets are asynchronous at the pin and synchronized inside, and their
-minimum lengths and the behaviour of each alone are given in the plan
-(Resets). At power-up both must be asserted with both clocks running. Scan
-uses 18 chains with ``scan_en`` as the shift enable and no lockup latches,
-since no chain mixes the two clocks. Chain 17 is the ``cfg_clk`` chain. The
-shift mode runs both clocks at 100 MHz.
+   * - figure
+     - one tile
+     - 32 tiles
+   * - total power at TT, workload (estimate)
+     - 102.5 mW
+     - 3.28 W
+   * - of it leakage at TT
+     - 2.1 mW
+     - 67 mW
+   * - static IR drop, ``VDD``
+     - 0.69% (4.8 mV)
+     -
+   * - static IR drop, ``VSS``
+     - 0.53% (3.7 mV)
+     -
+
+The IR drop is the block's own, fed at its M9 pins, and the parent's drop
+to those pins adds to it. The block requirements allow 3% per rail in all.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin, and each is
+synchronized inside. ``core_rst_n`` must be low for at least 4 ``core_clk``
+cycles and ``cfg_rst_n`` for at least 6 ``cfg_clk`` cycles, with both clocks
+running. At power-up both are asserted together, and either may be released
+first. A reset of one domain alone is defined in the plan (Resets). The ports
+show it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - at the ports
+   * - ``core_rst_n`` low
+     - ``vis_ready``, ``fill_ready`` and ``pred_valid`` fall 2 or 3 edges
+       later and stay low until the third edge after the pin rises. A
+       partial batch or tile is dropped, so the sources restart at a batch
+       and a tile boundary. Register accesses seen in this time are refused.
+   * - ``cfg_rst_n`` low
+     - ``cfg_ack`` is low. An access in flight may have been performed and
+       is acknowledged only if its answer arrives before the reset. Requests
+       that the core sees until 3 ``core_clk`` edges after the pin rises are
+       refused.
+
+Scan
+----
+
+There are 18 chains. Chains 0 to 16 hold the 17,225 ``core_clk`` flops,
+1,013 or 1,014 each, and chain 17 holds the 84 ``cfg_clk`` flops. No chain
+mixes the clocks, so there are no lockup latches. Chains 0 to 3, 5 to 7,
+9 to 11 and 13 to 15 invert from ``scan_in`` to ``scan_out``, because the scan
+flop has only an inverted output; the others do not. In shift mode
+``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` also enables
+every clock gate, and it must be 0 in functional mode. The scan flush of
+every chain passes on the placed and final netlists (release run, commit
+16eaa67).
+
+Function at the ports
+---------------------
+
+A visibility's prediction leaves on ``pred_data`` at a fixed latency of 44
+cycles after the batch buffer read of its last-facet pass (output at E0 +
+45). The block takes one visibility per facet every 4 cycles, measured at
+4.0 cycles by the sustained workload run (release run, commit 16eaa67).
+
+The block does not check the following rules, which the host and the
+memory fabric must keep (interface document, Ports and Table words):
+
+- Each batch brings exactly ``L`` records on the visibility port and exactly
+  ``F`` tiles of 512 beats on the fill port, in pass order.
+- A register request holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` with
+  ``cfg_req`` until ``cfg_ack`` is sampled high.
+- All parts of a table entry are written before its last part, and the
+  parts of two entries are not interleaved, since the staging register is
+  shared.
+- ``pred_valid`` has no ready, so the receiver takes every output in the
+  cycle it is offered.
+- After a core reset the sources restart at a batch and a tile boundary.
