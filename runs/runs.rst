@@ -239,3 +239,13 @@ record, named in the last column.
      -
      -
      - clock_tree.rst
+   * - release run, clean clone, ``make signoff``
+     - 16eaa67
+     - sign-off
+     - +23.1
+     - 0
+     - +20.3 / +9.6
+     - 0
+     - 0
+     - 32,515
+     - release.rst
