@@ -688,7 +688,7 @@ for its 84 registers on the north edge.
 .. list-table::
    :header-rows: 1
 
-   * - figure (layout of commit 74abff5, extracted, SS)
+   * - figure (release run, commit 16eaa67, extracted, SS)
      - value
    * - core_clk insertion, registers
      - 330.3 to 356.5 ps, mean 339.8 ps
