@@ -114,7 +114,8 @@ module aq_accumulator (
 
   // Bank selects for the capture, one copy for each quarter of the word. Both are low on the first
   // facet, so the captured word is zero and the term passes unchanged.
-  (* keep *) logic take_e41 [2][4];
+  // Packed, so that each bit keeps one name from the RTL to the netlist.
+  (* keep *) logic [1:0][3:0] take_e41;
 
   always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin

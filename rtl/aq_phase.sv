@@ -18,8 +18,8 @@ module aq_phase (
   // operands
   // Each product takes two copies of both operands, so that no register bit reaches more than
   // about 20 gates of its Booth rows.
-  (* keep *) logic [19:0] coordinate_e2 [3][2];
-  (* keep *) logic [31:0] coefficient_e2 [3][2];
+  (* keep *) logic [2:0][1:0][19:0] coordinate_e2;
+  (* keep *) logic [2:0][1:0][31:0] coefficient_e2;
 
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin

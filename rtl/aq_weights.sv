@@ -42,7 +42,7 @@ module aq_weights (
 
   // Every multiplier gets its own copy of the V tap and every lane its own copy of the U taps,
   // because each tap bit reaches about 20 gates of a multiplier.
-  (* keep *) logic [11:0] tap_v_e6 [2][8];
+  (* keep *) logic [1:0][7:0][11:0] tap_v_e6;
   (* keep *) logic [95:0] taps_u_e6 [2];
 
   always_ff @(posedge clk) begin
@@ -56,8 +56,8 @@ module aq_weights (
 
   // tap products
   // E7 holds ku * kv + 64 in carry-save form, so E8 only adds and fixes the tie.
-  logic [23:0] sum_e7 [2][8];
-  logic [23:0] carry_e7 [2][8];
+  logic [1:0][7:0][23:0] sum_e7;
+  logic [1:0][7:0][23:0] carry_e7;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     for (genvar column = 0; column < 8; column++) begin : gen_column
@@ -106,8 +106,8 @@ module aq_weights (
   endfunction
 
   // Weights, one copy for the real and one for the imaginary multiplier.
-  (* keep *) logic [15:0] weight_re_e8 [2][8];
-  (* keep *) logic [15:0] weight_im_e8 [2][8];
+  (* keep *) logic [1:0][7:0][15:0] weight_re_e8;
+  (* keep *) logic [1:0][7:0][15:0] weight_im_e8;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
