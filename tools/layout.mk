@@ -106,7 +106,14 @@ $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png: $(RESULTS_DIR)/8_route.odb flow/layout
 	IMAGE_DEF=$(RESULTS_DIR)/8_route.def IMAGE_PNG=$@ IMAGE_WIDTH=400 IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(LOG_DIR)/8_route_image.log 2>&1
 
-route: $(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/$(DESIGN_NAME)_final.v $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png
+# Units by colour, SRAMs and the keep-out, with the signal routing left out
+$(RESULTS_DIR)/$(DESIGN_NAME)_units.png: $(RESULTS_DIR)/8_route.odb flow/unit_boxes.tcl scripts/unit_picture.py
+	IMAGE_DEF=$(RESULTS_DIR)/8_route.def IMAGE_BOXES=$(RESULTS_DIR)/unit_boxes.tsv \
+	  openroad -no_splash -exit flow/unit_boxes.tcl > $(LOG_DIR)/8_route_units.log 2>&1
+	$(PYTHON_EXE) scripts/unit_picture.py $(RESULTS_DIR)/unit_boxes.tsv $@ --width 900
+
+route: $(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/$(DESIGN_NAME)_final.v $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png \
+    $(RESULTS_DIR)/$(DESIGN_NAME)_units.png
 
 # GDS merge by KLayout
 PYTHON_EXE ?= python3
