@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it,
 against the block requirements and the locked limits. Each finding below
 names the case that fails, the fix taken into the plan, and the test or run
 that covers it. Rows R1 to R12 come from the first review, R13 from a
-second reading of the plan, and R14 from the four-state reset simulation
-(``make reset-x``) on the synthesized netlist.
+second reading of the plan, R14 from the four-state reset simulation
+(``make reset-x``) on the synthesized netlist, and R15 from the sign-off rtl
+check.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,17 @@ second reading of the plan, and R14 from the four-state reset simulation
      - Own check ``make reset-x``: no control output unknown after both
        resets, on the synthesized and final netlists; testbench runs
        ``cfg_reset`` and ``both_reset``.
+   * - R15
+     - Copies of a select in a two-dimensional unpacked array are named one way
+       by the RTL reader and another by the netlist
+     - medium
+     - ``logic take_e41 [2][4]`` is read as two 4-bit nets with element
+       ``[b][0]`` on bit 3, while the netlist names the flop of element
+       ``[b][0]`` ``take_e41[b][0]``. Paired by name, the rtl check compares
+       quarter ``q`` of ``buffer_e42`` against quarter ``3 - q`` from start
+       states in which the copies differ, and reports all 64 bits different.
+     - Every two-dimensional register array is declared packed
+       (``take_e41``, ``coordinate_e2``, ``coefficient_e2``, ``tap_v_e6``,
+       ``sum_e7``, ``carry_e7``, ``weight_re_e8``, ``weight_im_e8``).
+     - Sign-off rtl check, 7 of 7 items (runs/rtl_check.rst); bench and
+       ``make final-equiv`` unchanged.

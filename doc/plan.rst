@@ -591,7 +591,11 @@ at RTL freeze from the synthesized area. The 15 macros total 18,410 um2.
 
 The RTL was frozen at commit f57400d, and from then on an RTL change needs a
 reason from a report, a review or a failing test. The frozen RTL synthesizes
-to 78,077 cells and 29,859 um2 with the macros. Scan flops, taps, the clock
+to 78,077 cells and 29,859 um2 with the macros. One change has been made since:
+commit 692b979 declares the two-dimensional register arrays packed, because
+the sign-off rtl check paired the accumulator's bank selects crosswise
+(runs/rtl_check.rst, review row R15). It changes no function, and the RTL
+then synthesizes to 76,907 cells with the same 17,309 registers. Scan flops, taps, the clock
 trees and repair add about 9% of that on the way to the routed layout, and
 utilization counts them, so the outline is sized for the routed area of the
 frozen RTL's first layout (32,678 um2, on a trial outline of 257.58 x 193.32

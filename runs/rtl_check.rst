@@ -114,6 +114,10 @@ counts as a failure.
 Verdict
 -------
 
+The verdict below, as first written, was wrong. The difference was real in the
+model that the check compares, and its cause is in how our RTL names the
+selects (see Cause). We keep the text as it stood.
+
 The check is wrong about these registers. It reports a next-state difference
 without a witness for logic that is, gate for gate, the RTL expression over
 points that it pairs itself. Simulation from every state of those points, and
@@ -129,3 +133,135 @@ The item stays on the pending list with this reason, and ``make final-equiv``
 stands in. The other 501 points that the check leaves undecided (lane
 products, phase unit) were not looked at here. They rest on the check's random
 runs.
+
+Cause
+-----
+
+We read the RTL with the check's own read script (its ``read.ys``, with
+``write_json`` pointed at a scratch file) and looked at the nets that hold
+``take_e41``. The unpacked array ``logic take_e41 [2][4]`` comes out as two
+4-bit nets, ``take_e41[0]`` and ``take_e41[1]``. The unpacked dimension
+``[4]`` counts upwards, so element ``[b][0]`` lands on the top bit. Tracing the
+fan-out of each bit to the capture flops shows it:
+
+.. code-block:: text
+
+   u_datapath.accumulator.take_e41[0] bit 0 -> buffer_e42 bits [48] .. [63]
+   u_datapath.accumulator.take_e41[0] bit 1 -> buffer_e42 bits [32] .. [47]
+   u_datapath.accumulator.take_e41[0] bit 2 -> buffer_e42 bits [16] .. [31]
+   u_datapath.accumulator.take_e41[0] bit 3 -> buffer_e42 bits [0] .. [15]
+
+The final netlist names its flops by element, ``take_e41[b][0]`` to
+``take_e41[b][3]``, and quarter 0's AO32 gates read ``take_e41[b][0]``. Paired
+by these names, the netlist's select of quarter ``q`` stands against the RTL's
+select of quarter ``3 - q``. The copies of one bank's select have the same next
+state, so they pass their own comparison, and in every reachable state they
+agree, which is why none of the replays above found a difference. The check,
+however, compares next states from matched start states in which the copies
+may differ. Under its pairing, quarters 0 and 3 and quarters 1 and 2 trade
+selects. That is exactly our replay row "netlist selects paired crosswise",
+which we ran as a bad input and which differed in 720 of 1,024 cases.
+
+The fix declares the selects packed, ``logic [1:0][3:0] take_e41``, as the
+batch buffer's ``read_e0`` already was (commit 692b979). The check then reads
+one 8-bit net whose bit ``4b + q`` is element ``[b][q]``, and the netlist names
+the same flops ``take_e41[4b + q]``.
+
+Other registers with unpacked dimensions
+----------------------------------------
+
+We searched the RTL for every register declared with an unpacked dimension and
+read each through the check's script. Arrays with one unpacked dimension come
+out as one net per element (``address[0]``, ``clear_e12[3]``), and their bit
+names agree with the netlist's. Arrays with two unpacked dimensions come out
+with the inner one folded into the net, element 0 on top, as ``take_e41`` did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module
+     - elements
+     - as read by the check
+     - changed
+   * - ``take_e41 [2][4]``, 1 bit
+     - accumulator
+     - copies of a bank select
+     - names agree with the netlist's but mean other elements, so paired
+       crosswise (the failing case)
+     - yes
+   * - ``coordinate_e2 [3][2]``, ``coefficient_e2 [3][2]``
+     - phase
+     - two copies of each operand
+     - folded, names match none of the netlist's
+     - yes
+   * - ``tap_v_e6 [2][8]``
+     - weights
+     - eight copies of the V tap per lane
+     - folded, names match none of the netlist's
+     - yes
+   * - ``sum_e7``, ``carry_e7``, ``weight_re_e8``, ``weight_im_e8 [2][8]``
+     - weights
+     - distinct values
+     - folded, names match none of the netlist's
+     - yes
+   * - ``address [2]``, ``output_copy_e43 [2]``, ``clear_e12 [8]``,
+       ``swap_x_e18``, ``swap_y_e18 [4]``, ``clockwise_e19 [10]``,
+       ``clockwise_copy [10]``, ``sum_*_e9``, ``carry_*_e9 [8]``,
+       ``pair_*_e10 [4]``, ``half_*_e11 [2]``, ``row_select_e5 [2]``,
+       ``taps_u_e6 [2]``, ``product_e3 [3]``, delay line ``stage``
+     - several
+     - one dimension
+     - one net per element, names agree
+     - no
+
+Only ``take_e41`` was paired wrongly. The folded vectors had passed before,
+so the check paired them without their names; we did not look at how. The
+copies among them are the kind at risk, and all seven were declared packed in
+the same commit, so that every bit of the RTL and the netlist has one name.
+
+Before and after
+----------------
+
+Both columns are ``signoff run signoff/aquifer_dgr.toml --only rtl`` or the
+rtl item of a whole run. Before is the release 1.0 run (commit 16eaa67),
+after is the run with its own ``--out`` on the layout of commit 845e4b1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - rtl items passed
+     - 5 of 6
+     - 7 of 7
+   * - registers reported different
+     - 64 (``buffer_e42``)
+     - 0
+   * - compare points left to random runs
+     - 501
+     - 15 (lane ``pair_*_e10`` bits)
+   * - random runs
+     - not reached
+     - 0 differences in 64 runs of 20,000 cycles
+   * - registers compared
+     - 17,984
+     - 17,314
+   * - check time
+     - 3,408 s (whole run, ``-j 4``)
+     - 526 s (alone, ``-j 4``)
+   * - synthesized cells (registers)
+     - 78,092 (17,309)
+     - 76,907 (17,309)
+   * - route stage, setup slow / hold fast
+     - +20.0 / +9.7 ps
+     - +13.3 / +8.4 ps
+   * - routed cells, utilization
+     - 92,942, 61.9%
+     - 91,396, 61.6%
+
+Six RTL registers of the scheduler (``received_previous``, ``record_age``) and
+19 netlist flops of the rotator's last stages have no partner in either run.
+The bench (16 of 16 items) and ``make final-equiv`` (EQUIVALENT) pass on the
+changed RTL and its final netlist. The pending row for this item was removed.
