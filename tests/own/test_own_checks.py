@@ -136,3 +136,45 @@ def test_clock_tree_missing_fails(tmp_path):
     assert status != 0, output
     assert "FAIL core_clk: 4 of 4 flops get the clock with no buffer in between" in output
     assert "clock tree report failed" in output
+
+
+# Repeated register inputs after synthesis
+def repeated_pins_case(path, gates):
+    """A register that reaches gates two-input ANDs and one AO32 that reads it on A2 and A3."""
+    lines = ["module repeated_case (clk, d, a, b, y);", "  input clk;", "  input d;", "  input a;", "  input b;",
+             f"  output [{gates}:0] y;", "  wire wide_n;", "  wire wide;",
+             "  DFFHQNx1_ASAP7_75t_R \\u_datapath.select$_DFF_P_  (.CLK(clk), .D(d), .QN(wide_n));",
+             "  INVx1_ASAP7_75t_R invert (.A(wide_n), .Y(wide));"]
+    for index in range(gates):
+        lines.append(f"  AND2x2_ASAP7_75t_R gate{index} (.A(wide), .B(a), .Y(y[{index}]));")
+    lines.append(f"  AO32x1_ASAP7_75t_R twice (.A1(a), .A2(wide), .A3(wide), .B1(b), .B2(a), .Y(y[{gates}]));")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_repeated_pins_merged_over_limit(tmp_path):
+    netlist = repeated_pins_case(tmp_path / "over.v", 31)
+    status, output = script("fanout.py", netlist)
+    assert status == 1 and "drives 33 loads on 32 cells" in output, output
+    status, output = script("merge_repeated_pins.py", netlist, "--copy", tmp_path / "copy.v")
+    assert status == 0, output
+    assert "twice: AO32x1_ASAP7_75t_R -> AO22x1_ASAP7_75t_R" in output
+    text = netlist.read_text()
+    assert "AO22x1_ASAP7_75t_R twice (.Y(y[31]), .A1(a), .A2(wide), .B1(b), .B2(a));" in text
+    assert (tmp_path / "copy.v").read_text() == text
+    status, output = script("fanout.py", netlist)
+    assert status == 0 and "largest fanout 32" in output, output
+
+
+def test_repeated_pins_left_under_limit(tmp_path):
+    netlist = repeated_pins_case(tmp_path / "under.v", 30)
+    before = netlist.read_text()
+    status, output = script("merge_repeated_pins.py", netlist)
+    assert status == 0 and "0 gates changed" in output, output
+    assert netlist.read_text().split("\n", 1)[1] == before
+
+
+def test_repeated_pins_missing_netlist_fails(tmp_path):
+    status, output = script("merge_repeated_pins.py", tmp_path / "none.v")
+    assert status == 2 and "FAIL cannot merge repeated pins" in output, output
