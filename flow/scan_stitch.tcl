@@ -74,6 +74,46 @@ proc first_stage {inst cfg_names} {
   return 0
 }
 
+# Real loads of a net, through buffers and inverters
+proc real_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB[0-9]|CKBUF|CKINV)} [[$inst getMaster] getName]]} {
+      incr count
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [real_loads [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+
+# The scan output is one more load on the last flop's net, so a chain ends on the flop with the
+# fewest loads among its last few, and no broadcast register goes over its fanout limit.
+proc light_end {chain} {
+  set tail_length 16
+  set start [expr {max(0, [llength $chain] - $tail_length)}]
+  set best [expr {[llength $chain] - 1}]
+  set best_loads ""
+  for {set index $start} {$index < [llength $chain]} {incr index} {
+    set net [[[lindex $chain $index] findITerm QN] getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [real_loads $net]}]
+    if {$best_loads eq "" || $loads < $best_loads} {
+      set best $index
+      set best_loads $loads
+    }
+  }
+  set last [lindex $chain $best]
+  return [concat [lreplace $chain $best $best] [list $last]]
+}
+
 # Core flops in bands of equal count from south to north, each band one chain from west to east
 proc by_y {a b} {
   expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
@@ -103,7 +143,7 @@ foreach chain $chains {
     }
   }
   set net [port_net $block "scan_in\[$index\]"]
-  foreach inst [concat $front $rest] {
+  foreach inst [concat $front [light_end $rest]] {
     [$inst findITerm SI] connect $net
     set net [output_net $block $inst]
   }
