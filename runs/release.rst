@@ -1,5 +1,135 @@
-Release run 1.0
-===============
+Release runs
+============
+
+Each release run is ``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8
+SIGNOFF_CORES=4`` on a clean clone with an empty ``build/`` and the locked
+limits beside it. It synthesizes the RTL, runs the flow to GDS, writes the
+hand-off views, runs the own checks and the read-back of the views, and then
+the whole sign-off run. The figures that it recorded are in
+``runs/signoff.csv``.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit d172c42. It differs from 1.0 by the packed
+declarations of the two-dimensional register arrays (``runs/rtl_check.rst``),
+the merge of repeated register inputs after synthesis, the choice of the
+last flop of each scan chain, and the unit picture. The whole command took
+5,933 s (99 minutes), of which the sign-off run took 4,710 s at ``-j 4``.
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=76892 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14016 wire_length_um=6.3366e+05 power_mw=102.46 period_ns=0.709 setup_slack_ns=0.038977 hold_slack_ns=0.009615 timed_endpoints=72556 exceptions=8 excepted_endpoints=1396 max_delays_ns=0.709 lane_cycles_per_visibility_facet=8
+
+Summary lines of the report:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  structure    6 of 6 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 84 s
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  lvs          7 of 7 items passed, 432 s
+   PASS  crossings    5 of 5 items passed, 677 s
+   PASS  electrical   13 of 13 items passed, 998 s
+   PASS  parasitics   3 of 3 items passed, 1001 s
+   PASS  slack        36 of 36 items passed, 1006 s
+   PASS  corners      11 of 11 items passed, 1006 s
+   PASS  macros       15 of 15 items passed, 2058 s
+   PASS  bench        16 of 16 items passed, 2060 s
+   PASS  rtl          7 of 7 items passed, 2521 s
+   PASS  exceptions   3 of 3 items passed, 2550 s
+   PASS  constrained  19 of 19 items passed, 2551 s
+   PASS  clocks       16 of 16 items passed, 2551 s
+   PASS  sdc          21 of 21 items passed, 2551 s
+   PASS  power        4 of 4 items passed, 2762 s
+   PASS  routing      6 of 6 items passed, 2826 s
+   PASS  coverage     3 of 3 items passed, 2844 s
+   PASS  ir           2 of 2 items passed, 3041 s
+   PASS  gatesim      24 of 24 items passed, 3112 s
+   PASS  drc          3 of 3 items passed, 4647 s
+   PASS  mutants      2 of 2 items passed, 4710 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+The rtl check passes with 15 of 53,968 compare points left to its random
+runs (bits of the lanes' ``pair_*_e10`` adders), and 0 differences in 64 runs
+of 20,000 cycles. The not-applicable items have nothing to judge in this
+configuration: no frozen database, no antenna rules in the kit, no rebuilt
+view, no hardened macro, no listed fault, and ``record`` writes the figures
+rather than comparing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - setup slack SS / TT / FF (ps)
+     - +39.0 / +143.7 / +192.3
+     - +172.3 / +344.0 / +437.5
+   * - hold slack SS / TT / FF (ps)
+     - +17.6 / +14.1 / +9.6
+     - +17.6 / +14.1 / +9.6
+   * - port skew, ``core_clk``, SS / TT / FF (ps)
+     - 14.4 / 8.8 / 9.3
+     - the same
+
+The worst setup path at SS now runs inside lane 1, from
+``carry_re_e9[5][9]`` to ``pair_re_e10[2][32]``. The worst hold paths are
+scan hops, as before. IR drop was 0.80% on ``VDD`` and 0.92% on ``VSS``.
+Power was 102.5 mW at TT on the workload run, 2.1 mW of it leakage and
+35.1 mW the SRAMs' estimate. DRC gave 0 markers in the judged rules (115,809
+in the rules that stock blocks also break), the router 0 violations, and LVS
+passed. Mutants were 29 of 30 and 19 of 20 (control) with the same two
+survivors, coverage 100% of lines and 99.5% of branches, the bench 12 of 12
+runs and gate simulation 24 of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check or view
+     - result
+   * - scan flush, placed and final netlists
+     - pass, 18 chains, 17,309 of 17,309 registers
+   * - four-state reset, synthesized and final netlists
+     - pass
+   * - utilization and SLVT share
+     - 60.4% placed, 61.7% routed; SLVT 4.8% placed, 14.5% routed
+   * - register fanout, synthesized, placed and final netlists
+     - pass, at most 32 loads
+   * - clock tree
+     - pass, ``core_clk`` insertion 352.9 to 388.1 ps, skew 35.1 ps;
+       ``cfg_clk`` 155.2 to 158.7 ps, skew 3.6 ps
+   * - hand-off read-back (abstract, netlist, timing at SS and FF,
+       parasitics at SS and FF, constraints of both modes)
+     - pass
+
+The views written to ``build/handoff`` are the same nine files as in 1.0.
+
+Before this run, a release candidate from a clean clone of commit ef0f54c
+failed the own register fanout check. On the synthesized, placed and final
+netlists ``u_grid_cache.rotation_select_e6[82]`` drove 33 loads, because
+synthesis read it on A2 and A3 of one AO32. On the placed and final netlists
+``u_grid_cache.rotation_select_e6[70]`` also drove 33, because scan chain 1
+ended on it and the scan output counted as a load. The merge of repeated
+inputs (commit fa33483) and the choice of a lightly loaded last flop for each
+chain (commit 145f14f) mended both. That candidate's sign-off run had passed
+every check up to gate simulation when it was stopped.
+
+The tree's skew at the registers rose from 26.2 to 35.1 ps and its insertion
+by about 25 ps, with the new synthesis and scan order. The port skew, which
+the port budgets rest on, stayed at 14.4 ps against the limit of 35.45 ps.
+The SRAM clocks now range from 39.7 ps ahead of the registers' mean to 13.6 ps
+behind it (grid banks 1 and 2 behind), where 1.0 had all of them 21 to 42 ps
+ahead; hold still passes at every corner. The routed SLVT share fell from
+20.3% to 14.5%. None of these changes was looked into further.
+
+Release 1.0
+-----------
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8
 SIGNOFF_CORES=4`` on a clean clone of commit 16eaa67 with an empty
@@ -10,12 +140,15 @@ the sign-off run took about 80 minutes at ``-j 4``. The figures that it
 recorded are in ``runs/signoff.csv``.
 
 Verdict
--------
+~~~~~~~
 
 .. code-block:: text
 
    SIGNOFF OPEN aquifer_dgr (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=78077 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14105 wire_length_um=6.3527e+05 power_mw=102.51 period_ns=0.709 setup_slack_ns=0.02313 hold_slack_ns=0.009647 timed_endpoints=72556 exceptions=8 excepted_endpoints=13
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=78077 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14105 wire_length_um=6.3527e+05 power_mw=102.51 period_ns=0.709 setup_slack_ns=0.02313 hold_slack_ns=0.009647 timed_endpoints=72556 exceptions=8 excepted_endpoints=1396 ...
+
+The figures line above was cut short when it was first copied here (it had read
+``excepted_endpoints=13``); the run's ``runs/signoff.csv`` holds 1396.
 
 The one open item is the rtl check's report on the 64 capture registers
 ``u_datapath.accumulator.buffer_e42``, which stands in ``signoff/pending``
@@ -57,7 +190,7 @@ Summary lines of the report:
    PASS  goals        3 of 3 items passed, 0 s
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +219,7 @@ were 29 of 30 and 19 of 20 (control), with the two survivors of
 The bench passed 12 of 12 runs on the RTL and gate simulation 24 of 24.
 
 Own checks and hand-off views
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -265,3 +265,6 @@ Six RTL registers of the scheduler (``received_previous``, ``record_age``) and
 19 netlist flops of the rotator's last stages have no partner in either run.
 The bench (16 of 16 items) and ``make final-equiv`` (EQUIVALENT) pass on the
 changed RTL and its final netlist. The pending row for this item was removed.
+In the release 1.1 run (commit d172c42, ``runs/release.rst``) the check
+passed again, 7 of 7 items in 2,521 s at ``-j 4`` with the other checks
+running beside it.

@@ -249,3 +249,55 @@ record, named in the last column.
      - 0
      - 32,515
      - release.rst
+   * - two-dimensional register arrays packed
+     - 692b979
+     - detailed route
+     - +13.3
+     - 0
+     - +15.3 / +8.4
+     - 0
+     - 0
+     - 32,501 (61.6%)
+     - rtl_check.rst
+   * - same, sign-off rtl check only
+     - 692b979
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_check.rst
+   * - release candidate, clean clone, ``make signoff`` (own fanout check
+       failed, stopped after gate simulation)
+     - ef0f54c
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - release.rst
+   * - repeated register inputs merged, light scan chain ends
+     - d172c42
+     - detailed route
+     - +32.7
+     - 0
+     - +16.1 / +9.6
+     - 0
+     - 0
+     - 32,555 (61.7%)
+     - release.rst
+   * - release run 1.1, clean clone, ``make signoff``
+     - d172c42
+     - sign-off
+     - +39.0
+     - 0
+     - +17.6 / +9.6
+     - 0
+     - 0
+     - 32,426
+     - release.rst
+

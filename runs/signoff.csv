@@ -1,17 +1,17 @@
 name,figure,value
 aquifer_dgr,bench_cycles_per_visibility_facet,4
 aquifer_dgr,bench_row_lanes,2
-aquifer_dgr,cell_area_um2,14104.8
+aquifer_dgr,cell_area_um2,14016.4
 aquifer_dgr,core_area_um2,54343.8
 aquifer_dgr,die_area_um2,54343.8
 aquifer_dgr,excepted_endpoints,1396
 aquifer_dgr,exceptions,8
-aquifer_dgr,hold_slack_ns,0.009647
+aquifer_dgr,hold_slack_ns,0.009615
 aquifer_dgr,lane_cycles_per_visibility_facet,8
 aquifer_dgr,max_delays_ns,0.709
 aquifer_dgr,period_ns,0.709
-aquifer_dgr,power_mw,102.511
-aquifer_dgr,setup_slack_ns,0.02313
-aquifer_dgr,synth_cells,78077
+aquifer_dgr,power_mw,102.458
+aquifer_dgr,setup_slack_ns,0.038977
+aquifer_dgr,synth_cells,76892
 aquifer_dgr,timed_endpoints,72556
-aquifer_dgr,wire_length_um,635268
+aquifer_dgr,wire_length_um,633663
