@@ -55,7 +55,7 @@ other cell. Neither contains clock uncertainty. ``scan_en`` has no arcs,
 because the functional mode holds it low, so shift timing is checked on the
 netlist with the shift constraints. The SRAM models are the kit's estimates
 (typical view only), so every figure whose path passes through an SRAM is an
-estimate. In the layout of the release run (commit 16eaa67) every port is registered ahead of
+estimate. In the layout of release 1.1 (release run, commit d172c42) every port is registered ahead of
 or behind the SRAMs, so no port arc passes through one, but the minimum
 period of ``core_clk`` in each view comes from internal paths and is an
 estimate.
@@ -74,7 +74,7 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff-check`` runs the parts below one after another and fails if
-any of them fails. The results are from the release run (commit 16eaa67).
+any of them fails. The results are from the release 1.1 run (commit d172c42).
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +90,13 @@ any of them fails. The results are from the release run (commit 16eaa67).
        65 east, 121 north); ``VDD`` on 38 M8 and 33 M9 straps, ``VSS`` on 37
        and 34, every strap a pin and every pin shape on a strap; M1 to M4
        blocked over exactly the outline less the keep-out, M5 to M9 over the
-       whole outline; the DEF holds no instance and none of its 1,468,134
+       whole outline; the DEF holds no instance and none of its 1,453,862
        routed shapes on M1 to M4 in the keep-out
    * - netlist
      - a text comparison with the DEF
      - the DEF's components and pins, and the final netlist byte for byte
-     - 88,542 instances (15 SRAMs), none of them fill or tap, equal to the
-       179,300 components of the DEF less its 90,758 fill and tap cells
+     - 87,524 instances (15 SRAMs), none of them fill or tap, equal to the
+       178,779 components of the DEF less its 91,255 fill and tap cells
    * - timing
      - OpenSTA, the view as the only cell under a top with the block's ports
      - the block's own timing on the routed database with its extraction and
@@ -105,7 +105,7 @@ any of them fails. The results are from the release run (commit 16eaa67).
    * - parasitics
      - OpenSTA on the hand-off netlist with the corner's Liberty
      - ``report_parasitic_annotation``
-     - 97,812 nets; every driver with a load annotated; 510 drivers without
+     - 96,896 nets; every driver with a load annotated; 526 drivers without
        a load (unused adder and SRAM outputs) have no parasitics
    * - constraints
      - OpenSTA on the hand-off netlist with the kit's and the SRAM Liberty at
@@ -113,7 +113,7 @@ any of them fails. The results are from the release run (commit 16eaa67).
      - no warning or error on reading, no ``source`` or port-reference procedure, both
        clocks defined
      - both modes read cleanly, 1,012 port delays each with a reference pin;
-       the functional mode with the SS parasitics gives 20.1 ps of setup
+       the functional mode with the SS parasitics gives 35.8 ps of setup
        slack, as the routed database does
 
 The timing figures are taken for a few ports of each edge and both clocks:
@@ -127,9 +127,9 @@ The timing figures are taken for a few ports of each edge and both clocks:
 the time at the port and the slack. The view is then timed with the same
 constraints and the same port times, and each setup, hold and clock-to-output
 figure must agree within 2 ps. A figure is marked as an SRAM estimate when its
-path in the block passes through an SRAM. In the release run (commit 16eaa67)
-the largest difference was 0.71 ps at SS (``vis_ready`` clock-to-output) and
-0.22 ps at FF (``pred_data[0]``), and the setup and hold figures agreed within 0.01 ps. Some of
+path in the block passes through an SRAM. In the release 1.1 run (commit d172c42)
+the largest difference was 0.81 ps at SS and 0.46 ps at FF (both ``fill_ready``
+clock-to-output), and the setup and hold figures agreed within 0.01 ps. Some of
 the figures (ps, arcs at zero input slew):
 
 .. list-table::
@@ -143,37 +143,40 @@ the figures (ps, arcs at zero input slew):
      - FF view
    * - ``vis_valid``
      - setup / hold
-     - 47.05 / 155.00
-     - 47.05 / 155.00
-     - 2.35 / 103.22
-     - 2.34 / 103.22
+     - -45.22 / 245.59
+     - -45.22 / 245.59
+     - -35.45 / 140.95
+     - -35.45 / 140.95
    * - ``fill_data[0]``
      - setup / hold
-     - -98.02 / 196.37
-     - -98.02 / 196.37
-     - -75.97 / 127.68
-     - -75.97 / 127.68
+     - -73.01 / 178.27
+     - -73.01 / 178.27
+     - -71.15 / 127.80
+     - -71.15 / 127.79
    * - ``pred_data[0]``
      - clock-to-output, late / early
-     - 492.79 / 418.35
-     - 493.37 / 418.23
-     - 265.83 / 229.70
-     - 266.06 / 229.63
+     - 532.23 / 452.71
+     - 532.83 / 452.70
+     - 288.71 / 250.47
+     - 288.85 / 250.31
    * - ``cfg_addr[0]``
      - setup / hold
-     - 24.22 / 52.73
-     - 24.22 / 52.73
-     - 4.05 / 33.77
-     - 4.05 / 33.77
+     - -21.70 / 92.15
+     - -21.69 / 92.15
+     - -15.16 / 51.26
+     - -15.17 / 51.26
    * - ``cfg_rdata[0]``
      - clock-to-output, late / early
-     - 275.86 / 237.83
-     - 275.87 / 237.57
-     - 138.97 / 121.15
-     - 139.08 / 121.11
+     - 325.58 / 278.13
+     - 325.75 / 277.87
+     - 158.50 / 138.33
+     - 158.65 / 138.27
 
 The large hold figures of the west inputs come from the block's clock
-insertion delay, which the views carry in their clock tree path arcs.
+insertion delay, which the views carry in their clock tree path arcs. The
+same delay makes their setup figures negative: data may reach the pin after
+the clock edge at the clock pin, because the registers see that edge about
+365 ps later at SS.
 
 The abstract check was seen to fail on the router's own abstract, whose
 obstructions cover the keep-out, and the test in ``tests/own`` runs it on a
@@ -218,18 +221,18 @@ block must allow for the insertion and skew below.
 .. list-table::
    :header-rows: 1
 
-   * - clock (release run, commit 16eaa67)
+   * - clock (release 1.1 run, commit d172c42)
      - SS
      - FF
    * - ``core_clk`` insertion at the registers
-     - 330.3 to 356.5 ps, skew 26.2 ps
-     - 174.9 to 195.7 ps, skew 20.8 ps
+     - 352.9 to 388.1 ps, skew 35.1 ps
+     - 188.9 to 211.5 ps, skew 22.6 ps
    * - ``core_clk`` port registers, mean and largest distance from it
-     - 332.6 ps, 12.1 ps
-     - 186.8 ps, 7.7 ps
+     - 364.9 ps, 14.4 ps
+     - 203.1 ps, 9.3 ps
    * - ``cfg_clk`` insertion at the registers
-     - 133.8 to 136.9 ps, skew 3.0 ps
-     - 67.6 to 69.9 ps, skew 2.3 ps
+     - 155.2 to 158.7 ps, skew 3.6 ps
+     - 79.6 to 81.6 ps, skew 2.0 ps
 
 The south edge has no pins. The 40 x 40 um keep-out at the southwest corner
 holds no cells, pins, or routing of the block below M5, and the abstract
@@ -242,7 +245,7 @@ Power
 
 Supplies are ``VDD`` and ``VSS`` on the M8 (horizontal) and M9 (vertical)
 straps, which are the block's power pins. The figures below are from the
-release run (commit 16eaa67), at TT with the activity of the sustained workload
+release 1.1 run (commit d172c42), at TT with the activity of the sustained workload
 run. The SRAM figures rest on the kit's abstract models (typical view only)
 and the block requirements' per-macro power, so every total that includes
 them is an estimate.
@@ -258,12 +261,12 @@ them is an estimate.
      - 3.28 W
    * - of it leakage at TT
      - 2.1 mW
-     - 67 mW
+     - 66 mW
    * - static IR drop, ``VDD``
-     - 0.69% (4.8 mV)
+     - 0.80% (5.6 mV)
      -
    * - static IR drop, ``VSS``
-     - 0.53% (3.7 mV)
+     - 0.92% (6.4 mV)
      -
 
 The IR drop is the block's own, fed at its M9 pins, and the parent's drop
@@ -305,8 +308,8 @@ mixes the clocks, so there are no lockup latches. Chains 0 to 3, 5 to 7,
 flop has only an inverted output; the others do not. In shift mode
 ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` also enables
 every clock gate, and it must be 0 in functional mode. The scan flush of
-every chain passes on the placed and final netlists (release run, commit
-16eaa67).
+every chain passes on the placed and final netlists (release 1.1 run,
+commit d172c42).
 
 Function at the ports
 ---------------------
@@ -314,7 +317,7 @@ Function at the ports
 A visibility's prediction leaves on ``pred_data`` at a fixed latency of 44
 cycles after the batch buffer read of its last-facet pass (output at E0 +
 45). The block takes one visibility per facet every 4 cycles, measured at
-4.0 cycles by the sustained workload run (release run, commit 16eaa67).
+4.0 cycles by the sustained workload run (release 1.1 run, commit d172c42).
 
 The block does not check the following rules, which the host and the
 memory fabric must keep (interface document, Ports and Table words):

@@ -595,7 +595,8 @@ to 78,077 cells and 29,859 um2 with the macros. One change has been made since:
 commit 692b979 declares the two-dimensional register arrays packed, because
 the sign-off rtl check paired the accumulator's bank selects crosswise
 (runs/rtl_check.rst, review row R15). It changes no function, and the RTL
-then synthesizes to 76,907 cells with the same 17,309 registers. Scan flops, taps, the clock
+then synthesizes to 76,892 cells with the same 17,309 registers (release 1.1
+run). Scan flops, taps, the clock
 trees and repair add about 9% of that on the way to the routed layout, and
 utilization counts them, so the outline is sized for the routed area of the
 frozen RTL's first layout (32,678 um2, on a trial outline of 257.58 x 193.32
@@ -692,20 +693,26 @@ for its 84 registers on the north edge.
 .. list-table::
    :header-rows: 1
 
-   * - figure (release run, commit 16eaa67, extracted, SS)
+   * - figure (release 1.1 run, commit d172c42, extracted, SS)
      - value
    * - core_clk insertion, registers
-     - 330.3 to 356.5 ps, mean 339.8 ps
+     - 352.9 to 388.1 ps, mean 370.7 ps
    * - core_clk skew, registers (``make clock-tree``)
-     - 26.2 ps
+     - 35.1 ps
    * - core_clk skew at FF
-     - 20.8 ps
+     - 22.6 ps
    * - SRAM clock pins
-     - 21 to 42 ps ahead of the registers' mean
+     - 39.7 ps ahead to 13.6 ps behind the registers' mean (grid banks 1
+       and 2 behind)
    * - port registers, largest distance from their mean
-     - 12.1 ps at SS, 9.3 ps at TT, 7.7 ps at FF
+     - 14.4 ps at SS, 8.8 ps at TT, 9.3 ps at FF
    * - cfg_clk insertion and skew
-     - 133.8 to 136.9 ps, 3.0 ps
+     - 155.2 to 158.7 ps, 3.6 ps
+
+In release 1.0 (commit 16eaa67) the registers' skew was 26.2 ps and every
+SRAM clock was 21 to 42 ps ahead. The new synthesis and scan order of 1.1
+changed the tree, and the hang of the SRAM gates no longer puts every gate
+ahead. Hold at the SRAM inputs still passes at every corner.
 
 Power
 ~~~~~
