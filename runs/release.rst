@@ -110,6 +110,19 @@ runs and gate simulation 24 of 24.
 
 The views written to ``build/handoff`` are the same nine files as in 1.0.
 
+The release bars were then run on the same clone and build, ``signoff run
+signoff/aquifer_dgr.toml -j 4 --release --out build/signoff-release``,
+in 4,716 s:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aquifer_dgr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed again with the same figures, and ``record`` compared
+them with the ``runs/signoff.csv`` that the first run had written. Release
+1.1 is signed off.
+
 Before this run, a release candidate from a clean clone of commit ef0f54c
 failed the own register fanout check. On the synthesized, placed and final
 netlists ``u_grid_cache.rotation_select_e6[82]`` drove 33 loads, because

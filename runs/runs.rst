@@ -300,4 +300,13 @@ record, named in the last column.
      - 0
      - 32,426
      - release.rst
-
+   * - release bars, ``signoff run --release`` on the same build
+     - d172c42
+     - sign-off
+     - +39.0
+     - 0
+     - +17.6 / +9.6
+     - 0
+     - 0
+     - 32,426
+     - release.rst
