@@ -217,7 +217,7 @@ Registers
    * - 0x000
      - ``ID``
      - R
-     - ``0xA9D0_0102``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (1), ``[31:16]`` 0xA9D0
+     - ``0xA9D0_0202``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (2), ``[31:16]`` 0xA9D0
    * - 0x001
      - ``START``
      - W
@@ -228,19 +228,19 @@ Registers
      - ``[0]`` batch running (from its ``START`` until its last output), ``[1]`` start queued, ``[8]`` record marker error, ``[9]`` fill marker error
    * - 0x400 to 0x7FF
      - ``KERNEL_U``
-     - W
+     - R, W
      - table U: address ``{phase[7:0], part[1:0]}``, parts 0 to 2
    * - 0x800 to 0xBFF
      - ``KERNEL_V``
-     - W
+     - R, W
      - table V: as table U
    * - 0xC00 to 0xDFF
      - ``FACET``
-     - W
+     - R, W
      - facet table: address ``{facet[5:0], part[2:0]}``, parts 0 to 7
 
-Every other address, part 3 of a kernel table entry, and every read of a
-table address is refused with ``cfg_err``. Bits of ``START`` and ``STATUS`` that
+Every other address and part 3 of a kernel table entry are refused with
+``cfg_err``, for a read as for a write. Bits of ``START`` and ``STATUS`` that
 are not listed read as 0 and are ignored when written. A write of 1 to a
 status error bit clears it, and a write of 0 leaves it. Unused bits of a
 write to ``ID`` are ignored, and the write is refused.
@@ -283,6 +283,28 @@ its address. The host must write all parts of an entry before its last part,
 in any order, and must not interleave the parts of two entries, since the
 staging register is shared.
 
+Table read-back
+~~~~~~~~~~~~~~~
+
+Software checks the tables after loading them, and again between batches, by
+reading them back through the register port. A read of part ``p`` of a table
+entry returns bits ``[32 p + 31 : 32 p]`` of the entry as stored, with the
+layout of the table words above. Facet parts 4 to 7 return what was written
+to them. An entry that was never written reads as whatever the SRAM holds
+(unknown in simulation).
+
+A table read is performed only while no batch runs and no start is queued,
+as a write is. It reads the table and never the staging register, so a read
+of an entry whose parts are being staged returns the stored entry, and the
+staging register and the table are left as they were. A host can therefore
+read between the parts of a write.
+
+A table read takes longer in the core than a register read, because the
+SRAM is read first. Its answer can reach the host one ``cfg_clk`` edge later
+than a register read's, 4 or 5 edges after the port takes the request. Every
+other access keeps its timing. Revision 2 of ``ID`` marks a tile with table
+read-back. A tile of revision 1 refuses every table read.
+
 Where requests meet
 -------------------
 
@@ -301,6 +323,20 @@ Where requests meet
      - refused with ``cfg_err``; the staging register and the table are unchanged
    * - table write while idle
      - performed
+   * - table read (parts 0 to 2 of a kernel entry, 0 to 7 of a facet entry)
+       while idle
+     - performed; returns the part as stored, and the staging register and
+       the table are unchanged
+   * - table read while a batch runs or a start is queued
+     - refused with ``cfg_err``; ``cfg_rdata`` is zero and nothing changes
+   * - read of part 3 of a kernel entry
+     - refused with ``cfg_err``, as a write is
+   * - table read between the parts of a table write
+     - performed; the staged parts stay, and the write's last part writes
+       them as before
+   * - ``START`` accepted just before or after a table read
+     - the port takes one request at a time, so a read taken while idle is
+       answered with its data even if a ``START`` follows at once
    * - record offered before its ``START``
      - held off by ``vis_ready`` until the ``START`` is accepted
    * - next batch's records while a batch runs
@@ -318,7 +354,10 @@ Where requests meet
    * - any access while the core is in reset
      - refused with ``cfg_err``; no register or table changes
    * - access in flight when the core enters reset
-     - performed if the core took it before its reset, otherwise refused; the answer is never lost
+     - performed if the core took it before its reset, otherwise refused; the answer is never lost.
+       A table read whose data has not yet reached the answer when the core
+       reset asserts is refused with ``cfg_err``; a read changes nothing, so the
+       host can repeat it.
    * - access in flight when ``cfg_rst_n`` falls
      - may have been performed, if the core took it before the 2 or 3 ``core_clk``
        edges after the pin fell; it is acknowledged only if its answer arrives
