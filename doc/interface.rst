@@ -200,7 +200,10 @@ request, with ``cfg_rdata`` and ``cfg_err`` valid in that cycle. ``cfg_err`` set
 means that the access was not performed (for a read, ``cfg_rdata`` is zero).
 At the stated clock rates the host samples ``cfg_ack`` 4 ``cfg_clk`` edges after the
 port takes the request, and the port can take the next request 6 edges after
-the previous one.
+the previous one. A table read that is performed is the exception: the core
+reads the SRAM first, 4 ``core_clk`` cycles, so its answer is sampled 5 edges
+after the take and the next request can be taken 7 edges after it. A refused
+table read keeps the 4 and 6 edges.
 
 Registers
 ---------
@@ -217,7 +220,8 @@ Registers
    * - 0x000
      - ``ID``
      - R
-     - ``0xA9D0_0202``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (2), ``[31:16]`` 0xA9D0
+     - ``0xA9D0_0202``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (2), ``[31:16]`` 0xA9D0.
+       Revision 1 (``0xA9D0_0102``, release 1.1) has no table read-back.
    * - 0x001
      - ``START``
      - W
@@ -291,7 +295,7 @@ reading them back through the register port. A read of part ``p`` of a table
 entry returns bits ``[32 p + 31 : 32 p]`` of the entry as stored, with the
 layout of the table words above. Facet parts 4 to 7 return what was written
 to them. An entry that was never written reads as whatever the SRAM holds
-(unknown in simulation).
+(unknown in simulation), so verification reads back only written entries.
 
 A table read is performed only while no batch runs and no start is queued,
 as a write is. It reads the table and never the staging register, so a read
@@ -299,11 +303,10 @@ of an entry whose parts are being staged returns the stored entry, and the
 staging register and the table are left as they were. A host can therefore
 read between the parts of a write.
 
-A table read takes longer in the core than a register read, because the
-SRAM is read first. Its answer can reach the host one ``cfg_clk`` edge later
-than a register read's, 4 or 5 edges after the port takes the request. Every
-other access keeps its timing. Revision 2 of ``ID`` marks a tile with table
-read-back. A tile of revision 1 refuses every table read.
+A performed table read is answered one ``cfg_clk`` edge later than other
+accesses (Register port). Every other access keeps its timing. Revision 2 of
+``ID`` marks a tile with table read-back. A tile of revision 1 refuses every
+table read.
 
 Where requests meet
 -------------------
@@ -334,9 +337,11 @@ Where requests meet
    * - table read between the parts of a table write
      - performed; the staged parts stay, and the write's last part writes
        them as before
-   * - ``START`` accepted just before or after a table read
-     - the port takes one request at a time, so a read taken while idle is
-       answered with its data even if a ``START`` follows at once
+   * - table read directly before a ``START``
+     - performed; the port takes one request at a time, so the read is
+       answered before the ``START`` is taken
+   * - table read directly after an accepted ``START``
+     - refused with ``cfg_err``, because the batch runs
    * - record offered before its ``START``
      - held off by ``vis_ready`` until the ``START`` is accepted
    * - next batch's records while a batch runs
@@ -355,9 +360,11 @@ Where requests meet
      - refused with ``cfg_err``; no register or table changes
    * - access in flight when the core enters reset
      - performed if the core took it before its reset, otherwise refused; the answer is never lost.
-       A table read whose data has not yet reached the answer when the core
-       reset asserts is refused with ``cfg_err``; a read changes nothing, so the
-       host can repeat it.
+       For a table read the core needs 4 more ``core_clk`` cycles after taking
+       it. A core reset that reaches the core in that time makes the read
+       refused with ``cfg_err`` and zero data. Around that window either
+       answer can come, so a host that resets the core during a table read
+       must accept both. A read changes nothing, so the host can repeat it.
    * - access in flight when ``cfg_rst_n`` falls
      - may have been performed, if the core took it before the 2 or 3 ``core_clk``
        edges after the pin fell; it is acknowledged only if its answer arrives
