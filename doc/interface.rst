@@ -203,7 +203,8 @@ port takes the request, and the port can take the next request 6 edges after
 the previous one. A table read that is performed is the exception: the core
 reads the SRAM first, 4 ``core_clk`` cycles, so its answer is sampled 5 edges
 after the take and the next request can be taken 7 edges after it. A refused
-table read keeps the 4 and 6 edges.
+table read keeps the 4 and 6 edges, except one refused because a core reset
+arrived while the core read the SRAM, which can be answered at 4 or 5 edges.
 
 Registers
 ---------
