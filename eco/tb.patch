@@ -21,28 +21,38 @@ index 26869d0..e600517 100644
    // One tile of 64 x 64 cells, {im, re} each, filled beat by beat
    class Tile;
 diff --git a/tb/aquifer_dgr_tb.sv b/tb/aquifer_dgr_tb.sv
-index 0472aea..18de434 100644
+index 0472aea..d856f3a 100644
 --- a/tb/aquifer_dgr_tb.sv
 +++ b/tb/aquifer_dgr_tb.sv
-@@ -683,7 +683,7 @@ module aquifer_dgr_tb;
+@@ -683,7 +683,9 @@ module aquifer_dgr_tb;
    longint host_raise_core_edge = 0;
    longint host_answer_core_edge = 0;
    longint host_answer_cfg_edge = 0;
--  longint last_take_edge = -100;
-+  longint last_answer_edge = -100;
++  int host_answer_resets = 0;
+   longint last_take_edge = -100;
++  int take_gap = 6;
    bit take_unknown = 1;
    realtime host_free_time = -1.0;
    realtime host_raise_time = -1.0;
-@@ -691,6 +691,8 @@ module aquifer_dgr_tb;
+@@ -691,6 +693,9 @@ module aquifer_dgr_tb;
    realtime core_rise_time = -1.0;
    longint core_rise_edge = -1;
    int accesses = 0;
 +  int table_reads = 0;
-+  int table_answers [2] = '{0, 0};
++  int table_read_answers [2] = '{0, 0};
++  int reset_refusals [2] = '{0, 0};
  
    function automatic void cfg_monitor();
      if (cfg_rst_n === 1'b0) begin
-@@ -732,13 +734,30 @@ module aquifer_dgr_tb;
+@@ -720,6 +725,7 @@ module aquifer_dgr_tb;
+         host_err = cfg_err;
+         host_answer_core_edge = core_edge;
+         host_answer_cfg_edge = cfg_edge;
++        host_answer_resets = core_resets;
+       end else if (!(cfg_reset_edge >= 0 && cfg_edge >= cfg_reset_edge && cfg_edge <= cfg_reset_edge + 2)) begin
+         fail("cfg_ack with no request outstanding");
+       end
+@@ -732,13 +738,30 @@ module aquifer_dgr_tb;
      cfg_monitor();
    end
  
@@ -78,7 +88,7 @@ index 0472aea..18de434 100644
    endfunction
  
    function automatic void table_write(logic [11:0] address, logic [31:0] data);
-@@ -765,16 +784,26 @@ module aquifer_dgr_tb;
+@@ -765,16 +788,26 @@ module aquifer_dgr_tb;
    // checks that hold for every answer, and the effect of a performed write
    function automatic void register_effect(bit write, logic [11:0] address, logic [31:0] data,
                                            logic [31:0] read_data, bit error);
@@ -106,22 +116,34 @@ index 0472aea..18de434 100644
      end
      if (write && !error) begin
        if (address == ADDR_START) add_batch(int'(data[8:0]) + 1, int'(data[21:16]) + 1);
-@@ -789,12 +818,13 @@ module aquifer_dgr_tb;
+@@ -789,12 +822,17 @@ module aquifer_dgr_tb;
                               output logic [31:0] read_data, output bit error, output bit answered);
      int waited;
      longint take_edge;
 +    bit table_read;
++    bit reset_refused;
++    int answer_edges;
++    int resets_at_raise;
++    string outcome;
      if ($realtime != host_free_time) begin
        @(posedge cfg_clk);
        #(CFG_DRIVE_NS);
      end
      take_edge = cfg_edge + 1;
 -    if (take_edge < last_take_edge + 6) take_edge = last_take_edge + 6;
-+    if (take_edge < last_answer_edge + 2) take_edge = last_answer_edge + 2;
++    if (take_edge < last_take_edge + take_gap) take_edge = last_take_edge + take_gap;
      cfg_req = 1'b1;
      cfg_we = write;
      cfg_addr = address;
-@@ -832,12 +862,22 @@ module aquifer_dgr_tb;
+@@ -805,6 +843,7 @@ module aquifer_dgr_tb;
+     host_raise_core_edge = core_edge;
+     host_raise_time = $realtime;
+     host_raises++;
++    resets_at_raise = core_resets;
+     if (write && address == ADDR_START) start_pending_length = int'(data[8:0]) + 1;
+     answered = 0;
+     waited = 0;
+@@ -832,12 +871,30 @@ module aquifer_dgr_tb;
      read_data = answered ? host_rdata : 32'd0;
      error = answered ? host_err : 1'b1;
  
@@ -129,27 +151,35 @@ index 0472aea..18de434 100644
 -    if (answered && !take_unknown && host_answer_cfg_edge != take_edge + 4)
 -      fail($sformatf("cfg_ack at cfg edge %0d, expected %0d (request taken at %0d)", host_answer_cfg_edge,
 -                     take_edge + 4, take_edge));
-+    // The port answers 4 edges after it takes a request, and can take the next one 2 edges after its answer,
-+    // once it sees the acknowledge low. A table read waits for the SRAM and may answer at the fifth edge,
-+    // which then moves the next take as well.
++    // The port answers 4 edges after it takes a request and takes the next one 6 edges after it. A performed
++    // table read waits for the SRAM, so its answer and the next take come one edge later.
 +    table_read = !write && table_address(address);
++    answer_edges = table_read && answered && !host_err ? 5 : 4;
++
++    // A core reset during the SRAM read refuses a read that the core has already taken, and that refusal
++    // can reach the host at either edge.
++    reset_refused = table_read && answered && host_err && host_answer_resets != resets_at_raise;
++    if (reset_refused && !take_unknown) begin
++      if (host_answer_cfg_edge == take_edge + 5) answer_edges = 5;
++      reset_refusals[answer_edges - 4]++;
++    end
++
 +    if (answered && !take_unknown) begin
-+      if (table_read && (host_answer_cfg_edge == take_edge + 4 || host_answer_cfg_edge == take_edge + 5))
-+        table_answers[host_answer_cfg_edge - take_edge - 4]++;
-+      else if (table_read)
-+        fail($sformatf("cfg_ack of a table read at cfg edge %0d, expected %0d or %0d (request taken at %0d)",
-+                       host_answer_cfg_edge, take_edge + 4, take_edge + 5, take_edge));
-+      else if (host_answer_cfg_edge != take_edge + 4)
-+        fail($sformatf("cfg_ack at cfg edge %0d, expected %0d (request taken at %0d)", host_answer_cfg_edge,
-+                       take_edge + 4, take_edge));
++      if (table_read && !reset_refused) table_read_answers[answer_edges - 4]++;
++      if (host_err) outcome = write ? "refused write" : "refused read";
++      else outcome = write ? "write" : "read";
++      if (host_answer_cfg_edge != take_edge + answer_edges)
++        fail($sformatf("cfg_ack of the %s of %h at cfg edge %0d, expected %0d (request taken at %0d)", outcome,
++                       address, host_answer_cfg_edge, take_edge + answer_edges, take_edge));
 +    end
      take_unknown = !answered;
 -    last_take_edge = answered ? host_answer_cfg_edge - 4 : -100;
-+    last_answer_edge = answered ? host_answer_cfg_edge : -100;
++    last_take_edge = answered ? host_answer_cfg_edge - answer_edges : -100;
++    take_gap = answer_edges + 2;
      if (answered) register_effect(write, address, data, read_data, error);
    endtask
  
-@@ -2081,7 +2121,7 @@ module aquifer_dgr_tb;
+@@ -2081,7 +2138,7 @@ module aquifer_dgr_tb;
        for (int offset = 0; offset <= span; offset++) begin
          case (kind)
            0: begin write = 0; address = ADDR_ID; data = 0; end
@@ -158,7 +188,7 @@ index 0472aea..18de434 100644
            2: begin write = 1; address = BASE_KERNEL_U | 12'(kernel_pool_u[0] << 2) | 12'd2; data = entry[95:64]; end
            default: begin write = 1; address = ADDR_STATUS; data = 32'h0000_0300; end
          endcase
-@@ -2423,6 +2463,25 @@ module aquifer_dgr_tb;
+@@ -2423,6 +2480,25 @@ module aquifer_dgr_tb;
      check_status(0);
    endtask
  
@@ -184,7 +214,7 @@ index 0472aea..18de434 100644
    task automatic test_tables();
      Plan first;
      Plan second;
-@@ -2432,61 +2491,95 @@ module aquifer_dgr_tb;
+@@ -2432,61 +2508,95 @@ module aquifer_dgr_tb;
      Batch refused;
      logic [31:0] read_data;
      bit error;
@@ -295,18 +325,19 @@ index 0472aea..18de434 100644
      last = random_plan(8, 2);
      foreach (last.records[i]) last.records[i][7:0] = 8'(phase);
      run_plan(last);
-@@ -2494,6 +2587,10 @@ module aquifer_dgr_tb;
+@@ -2494,6 +2604,11 @@ module aquifer_dgr_tb;
      check_status(0);
  
      partial_entries();
 +    whole_tables();
++    batches_after_read_back();
 +    core_reset_in_table_reads();
-+    $display("table reads: %0d performed. Reads of a table address answered 4 edges after the take: %0d, 5 edges: %0d",
-+             table_reads, table_answers[0], table_answers[1]);
++    $display("table reads: %0d performed, answered 5 edges after the take %0d times; refused at 4 edges %0d times",
++             table_reads, table_read_answers[1], table_read_answers[0]);
    endtask
  
    // An entry changes only at the write of its last part, which then commits the parts staged before it.
-@@ -2505,15 +2602,19 @@ module aquifer_dgr_tb;
+@@ -2505,15 +2620,19 @@ module aquifer_dgr_tb;
      int phase;
      Plan plan;
  
@@ -327,7 +358,7 @@ index 0472aea..18de434 100644
  
      // a kernel V entry with parts 0 and 1 written and part 2 not, in a batch that also reads the new facet 0
      phase = kernel_pool_v[1];
-@@ -2522,12 +2623,15 @@ module aquifer_dgr_tb;
+@@ -2522,12 +2641,15 @@ module aquifer_dgr_tb;
      write_ok(BASE_KERNEL_V | 12'(phase << 2) | 12'd1, new_kernel[63:32]);
      write_ok(BASE_KERNEL_V | 12'(phase << 2), new_kernel[31:0]);
      if (kernel_v_model[phase] !== old_kernel) fail("bench error: kernel entry modelled before its last part");
@@ -343,7 +374,7 @@ index 0472aea..18de434 100644
      plan = random_plan(10, 1);
      foreach (plan.records[i]) plan.records[i][27:20] = 8'(phase);
      run_plan(plan);
-@@ -2535,6 +2639,59 @@ module aquifer_dgr_tb;
+@@ -2535,6 +2657,130 @@ module aquifer_dgr_tb;
      check_status(0);
    endtask
  
@@ -373,6 +404,76 @@ index 0472aea..18de434 100644
 +    if (table_reads - reads != 2 * 256 * 3 + 64 * 8) fail("whole tables: parts not read back");
 +  endtask
 +
++  // Batches on the tables as the read-back left them. New values go to facets 0 and 1 and one kernel U
++  // entry, because the whole-table pass gave every facet a random origin, which puts the records outside the
++  // tile. The entries read last before each START are ones that the batch's first pass does not use, so a
++  // read that left its entry in the datapath's facet parameters or kernel taps gives wrong outputs.
++  task automatic batches_after_read_back();
++    Plan plan;
++    logic [95:0] kernel;
++    int phase;
++
++    program_facet(0, make_facet(random_word(), random_word(), random_word(), origin_u + random_range(-6, 6),
++                                origin_v + random_range(-6, 6)));
++    program_facet(1, make_facet(random_word(), random_word(), random_word(), origin_u + random_range(-6, 6),
++                                origin_v + random_range(-6, 6)));
++    phase = kernel_pool_u[0];
++    do kernel = random_kernel_entry(900);
++    while (kernel == kernel_u_model[phase]);
++    program_kernel(0, phase, kernel);
++    read_entry(facet_base(0), EXPECT_OK);
++    read_entry(facet_base(1), EXPECT_OK);
++    read_entry(kernel_base(0, phase), EXPECT_OK);
++
++    // one facet, after reads of facet 2 and of kernel entries that no record uses
++    plan = random_plan(24, 1);
++    for (int i = 0; i < plan.length; i += 2) plan.records[i][7:0] = 8'(phase);
++    read_entry(facet_base(2), EXPECT_OK);
++    read_entry(kernel_base(0, fresh_phase(0, '{})), EXPECT_OK);
++    read_entry(kernel_base(1, fresh_phase(1, '{})), EXPECT_OK);
++    read_idle_batch(plan, '{facet_base(2) | 12'd3, facet_base(0) | 12'd3, kernel_base(0, phase) | 12'd1});
++
++    // two facets, after reads of facet 1 and facet 3
++    plan = random_plan(32, 2);
++    for (int i = 1; i < plan.length; i += 2) plan.records[i][7:0] = 8'(phase);
++    read_entry(facet_base(3), EXPECT_OK);
++    read_entry(facet_base(1), EXPECT_OK);
++    read_idle_batch(plan, '{facet_base(1) | 12'd3, facet_base(0), kernel_base(0, phase) | 12'd2});
++  endtask
++
++  // The first part given is read directly before the START, where the read is performed, and directly
++  // after it, where it is refused. STATUS is then read until it shows idle, and every part given is read
++  // at once.
++  task automatic read_idle_batch(Plan plan, logic [11:0] addresses [$]);
++    Batch batch;
++    logic [31:0] read_data;
++    bit error;
++    int polls;
++    longint raise_edge;
++
++    queue_records(plan);
++    queue_tiles(plan);
++    read_reg(addresses[0], EXPECT_OK, read_data, error);
++    start_plan(plan, EXPECT_OK, batch);
++    read_reg(addresses[0], EXPECT_ERR, read_data, error);
++    polls = 0;
++    do begin
++      read_reg(ADDR_STATUS, EXPECT_OK, read_data, error);
++      polls++;
++    end while (!error && read_data[1:0] != 2'd0 && polls < 1000);
++    if (polls < 2) fail("bench error: batch over before STATUS was first read");
++    if (batch == null) fail("bench error: no batch for the START");
++    else if (batch.outputs_left != 0)
++      fail($sformatf("STATUS idle with %0d outputs of the batch still due", batch.outputs_left));
++    raise_edge = core_edge;
++    foreach (addresses[k]) read_reg(addresses[k], EXPECT_OK, read_data, error);
++    if (batch != null)
++      $display("reads after a batch of %0d facets: first raised %0d core cycles after its last output",
++               plan.facets, raise_edge - batch.last_output_edge);
++    wait_done(50000);
++    check_status(0);
++  endtask
++
 +  // Core resets at each core cycle of a table read while idle. The read is answered with the stored part or
 +  // refused, and a refused read gives the stored part when it is repeated.
 +  task automatic core_reset_in_table_reads();
@@ -396,14 +497,15 @@ index 0472aea..18de434 100644
 +      status_after_core_reset();
 +      if (error) read_reg(address, EXPECT_OK, read_data, error);
 +    end
-+    $display("core reset in a table read: %0d of %0d refused", refused, span + 13);
++    $display("core reset in a table read: %0d of %0d refused, %0d of them answered at the fourth edge, %0d at the fifth",
++             refused, span + 13, reset_refusals[0], reset_refusals[1]);
 +    if (refused == 0 || refused == span + 13) fail("table read sweep did not reach both outcomes");
 +  endtask
 +
    task automatic test_order();
      Plan first;
      Plan second;
-@@ -2672,6 +2829,7 @@ module aquifer_dgr_tb;
+@@ -2672,6 +2918,7 @@ module aquifer_dgr_tb;
      case (test_name)
        "random": watchdog_edges = 250000;
        "workload": watchdog_edges = 60000;
