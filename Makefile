@@ -20,6 +20,9 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
 
+# Functional ECO of release 1.2 on the routed database of release 1.1
+include tools/eco.mk
+
 # Own design checks on the synthesized netlist and the routed layout
 FINAL_DEF = $(BUILD)/layout/8_route.def
 include tools/own_checks.mk
