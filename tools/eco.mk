@@ -87,3 +87,10 @@ eco-own-checks: eco
 	  SYNTH_NETLIST=$(ECO_SYNTH_DIR)/aquifer_dgr.v FINAL_DEF=$(ECO_RESULTS)/8_route.def \
 	  SCAN_NETLISTS=$(ECO_DIR)/checks/final.v FANOUT_NETLISTS='$(ECO_SYNTH_DIR)/aquifer_dgr.v $(ECO_DIR)/checks/final.v' \
 	  METRICS_INPUTS=--def=$(ECO_RESULTS)/8_route.def
+
+# The ECO's final netlist against the patched RTL, by the same rules with the ECO's folders
+eco-final-equiv: eco
+	$(ECO_MAKE) final-equiv EQUIV_RTL_DIR=$(ECO_SRC)/rtl SYNTH_NETLIST_FILES=$(ECO_SYNTH_DIR)/aquifer_dgr.v \
+	  SYNTH_EQUIV_DIR=$(ECO_SYNTH_DIR)/equiv
+
+.PHONY: eco-final-equiv
