@@ -7,9 +7,10 @@ SHELL := bash
 BUILD := build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
+ECO_SIGNOFF_CONFIG := signoff/aquifer_dgr_eco.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all bench mutants early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all bench mutants eco-bench eco-mutants early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -38,6 +39,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-mutants
 
+# The same on the patched RTL and bench of release 1.2
+eco-bench: $(BUILD)/eco/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
+eco-mutants: $(BUILD)/eco/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-eco-mutants
+
 # Constraints and taps on the placed design
 early: $(BUILD)/layout/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/5_place.def --out $(BUILD)/signoff-early
@@ -48,18 +56,25 @@ model-test:
 
 # Continuous integration: unit tests, bench, mutants and coverage, the flow through detailed
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
-# check, and the final netlist against the RTL
-ci: model-test bench mutants route gds early layout_check final-equiv
+# check, and the final netlist against the RTL; then the patched bench of release 1.2, the ECO
+# stage on the routed database with its gates and GDS, and the ECO's final netlist against the
+# patched RTL
+ci: model-test bench mutants route gds early layout_check final-equiv eco-bench eco eco-final-equiv
 
-# The whole level and the whole sign-off run. Own checks and the read-back of the hand-off
-# views run first and their result is kept, so that the sign-off run goes ahead and make still
-# fails on a miss of any of them. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# The whole level and the whole sign-off run, for release 1.1 and then for the ECO of release
+# 1.2 on its routed database. Own checks and the read-back of the hand-off views run first and
+# their result is kept, so that the sign-off runs go ahead and make still fails on a miss of any
+# of them. SIGNOFF_FLAGS=--record writes the figures of both to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: route gds handoff
 	status=0; $(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) eco-handoff || exit 1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff-check || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
 	exit $$status
 
 signoff-record:
@@ -67,4 +82,5 @@ signoff-record:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
-	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff
+	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
+	  $(BUILD)/eco $(BUILD)/signoff-eco $(BUILD)/signoff-eco-bench $(BUILD)/signoff-eco-mutants
