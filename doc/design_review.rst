@@ -6,8 +6,10 @@ against the block requirements and the locked limits. Each finding below
 names the case that fails, the fix taken into the plan, and the test or run
 that covers it. Rows R1 to R12 come from the first review, R13 from a
 second reading of the plan, R14 from the four-state reset simulation
-(``make reset-x``) on the synthesized netlist, and R15 from the sign-off rtl
-check.
+(``make reset-x``) on the synthesized netlist, R15 from the sign-off rtl
+check, and R16 to R22 from the review of the table read-back of release 1.2
+(Interface, "Table read-back"), made by a reader who had no part in the
+change, with each case worked through in simulation of the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,77 @@ check.
        ``sum_e7``, ``carry_e7``, ``weight_re_e8``, ``weight_im_e8``).
      - Sign-off rtl check, 7 of 7 items (runs/rtl_check.rst); bench and
        ``make final-equiv`` unchanged.
+   * - R16
+     - A table read that borrows the scheduler's parameter read path corrupts
+       later batches
+     - high
+     - Routing a register-port facet read through the loader's read request
+       (table read, capture pending, set capture) marks a parameter set valid.
+       In simulation the next batch's first pass used the facet parameters of
+       the entry read (``0x1009`` for ``0x1001``), and after a rewrite of that
+       entry a stale set was used.
+     - The read drives the facet SRAM's enable and address directly and takes
+       the word from the SRAM's output into the answer word; it never touches
+       the loader's request, pending or capture state.
+     - Bench run ``tables``: every entry of all three tables written and every
+       part read back, then batches of one and of two facets checked bit for
+       bit; the same runs on the ECO netlist in gate simulation.
+   * - R17
+     - Facet parts 4 to 7 have no capture register
+     - medium
+     - The parameter sets hold only bits ``[127:0]`` of a facet word; bits
+       ``[255:128]`` feed no register, so a read of parts 4 to 7 has nothing to
+       return.
+     - The answer word takes its 32 bits from the SRAM's 256-bit output by the
+       part number; the SRAM holds its output until its next access.
+     - Bench run ``tables``: all eight parts of every facet entry read back
+       with distinct random words; sign-off equiv of the ECO netlist against
+       the patched RTL.
+   * - R18
+     - The register-port timing was stated for every access alike
+     - medium
+     - With the kernel capture four ``core_clk`` cycles after the take, a
+       performed table read is answered 5 ``cfg_clk`` edges after the take and
+       the next request is taken at 7, not 4 and 6. Simulated with the real
+       port over ten clock phases: 4 and 6 for two or fewer core cycles, 5 and 7
+       from four.
+     - Interface, "Register port": timing given per access class (performed
+       table read 5 and 7; other accesses and refused table reads 4 and 6).
+     - Bench run ``tables``: each access class checked at its exact answer
+       and take edges.
+   * - R19
+     - The outcome of a core reset during a table read was not stated
+     - low
+     - A core reset that reaches the core while it reads the SRAM refuses the
+       read; around that window either answer can come.
+     - Interface, "Where requests meet": the window and both legal answers;
+       a read changes nothing, so the host can repeat it.
+     - Bench run ``tables``: a minimum-length core reset at each core cycle of
+       a table read; each answer is one of the two legal ones, and no
+       ``cfg_err``-free answer carries wrong data.
+   * - R20
+     - An entry that was never written reads as unknown
+     - low
+     - The SRAM model returns X for an unwritten word, and the bench's checks
+       on ``cfg_rdata`` fail on X.
+     - Interface, "Table read-back": an unwritten entry reads as whatever the
+       SRAM holds; verification reads back only written entries.
+     - Bench run ``tables`` reads back only entries that it wrote.
+   * - R21
+     - The register table gave only the revision 2 ``ID`` while release 1.1
+       still builds
+     - low
+     - Software that must tell release 1.1 from 1.2 had no statement of the
+       old value.
+     - Interface, "Registers": revision 2 (``0xA9D0_0202``) and revision 1
+       (``0xA9D0_0102``, no read-back) both given.
+     - Bench run ``tables`` reads ``ID``; the bench of release 1.1 reads the
+       revision 1 value.
+   * - R22
+     - A ``START`` next to a table read was stated on one side only
+     - low
+     - A read right after an accepted ``START`` is refused because the batch
+       runs; a read right before it is performed. Only the first was written.
+     - Interface, "Where requests meet": both orders given.
+     - Bench run ``tables``: a read directly after an accepted ``START`` is
+       refused, and a read directly before one is performed.
