@@ -270,6 +270,9 @@ lappend stage_notes "cells added [llength $eco_cells], removed [llength $gone]"
 set channel [open $reports/${stage}_removed.txt w]
 puts $channel [join [lsort $gone] \n]
 close $channel
+set channel [open $reports/${stage}_added.txt w]
+puts $channel [join [lsort [lmap inst [cells_not_in_start] {$inst getName}]] \n]
+close $channel
 
 write_db $::env(RESULTS_DIR)/$stage.odb
 write_def $::env(RESULTS_DIR)/$stage.def

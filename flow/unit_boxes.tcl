@@ -26,6 +26,18 @@ set sram_names {
   {u_scheduler.*                     facet}
 }
 
+# Cells to mark, such as those of an ECO, one name a line in the file that IMAGE_MARKED names
+set marked [dict create]
+if {[info exists ::env(IMAGE_MARKED)]} {
+  set channel [open $::env(IMAGE_MARKED)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set marked $name 1
+    }
+  }
+  close $channel
+}
+
 set block [ord::get_db_block]
 set out [open $::env(IMAGE_BOXES) w]
 puts $out [join {kind x1 y1 x2 y2 label} "\t"]
@@ -121,6 +133,13 @@ foreach inst $cells {
   dict incr counts $kind
   set box [$inst getBBox]
   puts $out [join [list cell [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind] "\t"]
+  if {[dict exists $marked $name]} {
+    puts $out [join [list marked [$box xMin] [$box yMin] [$box xMax] [$box yMax] marked] "\t"]
+    dict unset marked $name
+  }
+}
+if {[dict size $marked]} {
+  error "[dict size $marked] marked cells are not in the layout: [lrange [dict keys $marked] 0 9]"
 }
 
 # The keep-out, and the channels between SRAMs that placement leaves free

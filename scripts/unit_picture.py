@@ -21,8 +21,11 @@ COLOURS = {
     "sram": 0x9E9E9E,
     "channel": 0x424242,
     "keep-out": 0xD32F2F,
+    "marked": 0xFFFFFF,
 }
-UNITS = [kind for kind in COLOURS if kind not in ("sram", "channel", "keep-out")]
+UNITS = [kind for kind in COLOURS if kind not in ("sram", "channel", "keep-out", "marked")]
+# A marked cell is drawn at least this wide and high (nm), so that one cell shows at the picture's scale
+MARK_SIZE = 1200
 
 
 def main():
@@ -30,6 +33,7 @@ def main():
     parser.add_argument("boxes")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--marked-label", default="marked", help="legend of the marked cells")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -39,6 +43,7 @@ def main():
     labels = layout.layer(100, 0)
     die = None
     centres = {}
+    marked = 0
 
     with open(args.boxes) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
@@ -55,6 +60,13 @@ def main():
                 sums[0] += box.center().x
                 sums[1] += box.center().y
                 sums[2] += 1
+            elif kind == "marked":
+                centre = box.center()
+                half_x = max(box.width(), MARK_SIZE) // 2
+                half_y = max(box.height(), MARK_SIZE) // 2
+                top.shapes(layers[kind]).insert(db.Box(centre.x - half_x, centre.y - half_y,
+                                                       centre.x + half_x, centre.y + half_y))
+                marked += 1
             elif kind in ("sram", "channel", "keep-out"):
                 top.shapes(layers[kind]).insert(box)
                 if kind != "channel":
@@ -87,7 +99,15 @@ def main():
         text.size = 4000
         text.valign = db.VAlign.VAlignCenter
         top.shapes(labels).insert(text)
-    frame = db.Box(die.left - 4000, die.bottom - 38000, die.right + 4000, die.top + 4000)
+    if marked:
+        x = die.left
+        y = die.bottom - 40000
+        top.shapes(layers["marked"]).insert(db.Box(x, y - 3000, x + 7000, y + 3000))
+        text = db.Text(f"{args.marked_label} ({marked} cells)", db.Trans(db.Vector(x + 10000, y)))
+        text.size = 4000
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(labels).insert(text)
+    frame = db.Box(die.left - 4000, die.bottom - (48000 if marked else 38000), die.right + 4000, die.top + 4000)
 
     view = lay.LayoutView()
     view.show_layout(layout, True)
