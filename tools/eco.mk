@@ -58,11 +58,14 @@ eco-plan: $(ECO_RESULTS)/eco_plan.tcl
 ECO_STAGE_ENV = RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_RESULTS)/logs REPORTS_DIR=$(ECO_RESULTS)/reports \
   ECO_START_ODB=$(RESULTS_DIR)/8_route.odb ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_SCAN_ANCHOR='$(ECO_SCAN_ANCHOR)'
 
+# The layout rules, called again with the ECO's folders, have their own rule for these files.
+ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
 $(ECO_RESULTS)/8_route.odb $(ECO_RESULTS)/$(DESIGN_NAME)_final.v &: $(RESULTS_DIR)/8_route.odb $(ECO_RESULTS)/eco_plan.tcl \
     flow/eco_route.tcl flow/eco_edit.tcl flow/gates.tcl $(POST_DETAIL_ROUTE_TCL) $(CORNER_INPUTS) $(LAYOUT_INPUTS)
 	mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports
 	$(ECO_STAGE_ENV) $(TIMED) $(ECO_RESULTS)/logs/8_route.time $(PNR) -log $(ECO_RESULTS)/logs/8_route.log \
 	  flow/eco_route.tcl > /dev/null
+endif
 
 # GDS, pictures and hand-off views of the ECO database, by the layout rules with the ECO's folders.
 # The routed database is never remade there (-o): only the ECO stage writes it.
@@ -72,7 +75,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_RESULTS)/8_route.odb -o $(ECO_R
 .PHONY: eco-plan eco eco-handoff eco-handoff-check eco-own-checks
 
 eco: $(ECO_RESULTS)/8_route.odb $(ECO_DIR)/design.json
-	$(ECO_MAKE) $(ECO_RESULTS)/$(DESIGN_NAME).gds $(ECO_RESULTS)/$(DESIGN_NAME)_routed.png
+	$(ECO_MAKE) $(ECO_RESULTS)/$(DESIGN_NAME).gds $(ECO_RESULTS)/$(DESIGN_NAME)_routed.png \
+	  $(ECO_RESULTS)/$(DESIGN_NAME)_eco_cells.png
 
 eco-handoff: eco
 	$(ECO_MAKE) handoff
@@ -84,7 +88,7 @@ eco-handoff-check: eco-handoff
 # stage is that of release 1.1, whose checks run there)
 eco-own-checks: eco
 	$(MAKE) --no-print-directory own-checks RESULTS_DIR=$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks \
-	  SYNTH_NETLIST=$(ECO_SYNTH_DIR)/aquifer_dgr.v FINAL_DEF=$(ECO_RESULTS)/8_route.def \
+	  SYNTH_NETLIST=$(ECO_SYNTH_DIR)/aquifer_dgr.v PLACED_DEF=$(RESULTS_DIR)/5_place.def FINAL_DEF=$(ECO_RESULTS)/8_route.def \
 	  SCAN_NETLISTS=$(ECO_DIR)/checks/final.v FANOUT_NETLISTS='$(ECO_SYNTH_DIR)/aquifer_dgr.v $(ECO_DIR)/checks/final.v' \
 	  METRICS_INPUTS=--def=$(ECO_RESULTS)/8_route.def
 
@@ -94,3 +98,11 @@ eco-final-equiv: eco
 	  SYNTH_EQUIV_DIR=$(ECO_SYNTH_DIR)/equiv
 
 .PHONY: eco-final-equiv
+
+# Units of the ECO layout, with the cells that the ECO added marked
+$(ECO_RESULTS)/$(DESIGN_NAME)_eco_cells.png: $(ECO_RESULTS)/8_route.odb flow/unit_boxes.tcl scripts/unit_picture.py
+	IMAGE_DEF=$(ECO_RESULTS)/8_route.def IMAGE_BOXES=$(ECO_RESULTS)/unit_boxes.tsv \
+	  IMAGE_MARKED=$(ECO_RESULTS)/reports/8_route_added.txt \
+	  openroad -no_splash -exit flow/unit_boxes.tcl > $(ECO_RESULTS)/logs/8_route_units.log 2>&1
+	$(PYTHON_EXE) scripts/unit_picture.py $(ECO_RESULTS)/unit_boxes.tsv $@ --width 900 \
+	  --marked-label "added by the ECO"
