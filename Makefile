@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 ECO_SIGNOFF_CONFIG := signoff/aquifer_dgr_eco.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all bench mutants eco-bench eco-mutants early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all bench mutants eco-bench eco-mutants mutant-proof early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -46,6 +46,22 @@ eco-bench: $(BUILD)/eco/design.json
 eco-mutants: $(BUILD)/eco/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-eco-mutants
 
+# A control mutant of the patched RTL survives by loading the table addresses outside table
+# accesses. Proof by induction that no handshake of the register port tells it apart where the
+# tables take the address; the same proof with the port's hold rule broken must fail.
+MUTANT_PROOF_DIR = $(BUILD)/eco/mutant_proof
+MUTANT_PROOF_FILES = $(addprefix $(ECO_SRC)/rtl/,aq_pkg.sv aq_sync2.sv aq_clock_gate.sv aq_regs.sv) \
+  tb/models/ICGx1_ASAP7_75t_R.sv tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
+
+mutant-proof: $(ECO_SRC)/patched tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
+	rm -rf $(MUTANT_PROOF_DIR)
+	mkdir -p $(MUTANT_PROOF_DIR)
+	cp $(MUTANT_PROOF_FILES) $(MUTANT_PROOF_DIR)/
+	cd $(MUTANT_PROOF_DIR) && { sby -f regs_address_shadow.sby proof > proof.log 2>&1 || true; } && tail -n 2 proof.log \
+	  && grep -q 'DONE (PASS, rc=0)' proof.log
+	cd $(MUTANT_PROOF_DIR) && { sby -f regs_address_shadow.sby loose > loose.log 2>&1 || true; } && tail -n 3 loose.log \
+	  && grep -q 'DONE (FAIL, rc=0)' loose.log
+
 # Constraints and taps on the placed design
 early: $(BUILD)/layout/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/5_place.def --out $(BUILD)/signoff-early
@@ -58,8 +74,8 @@ model-test:
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
 # check, and the final netlist against the RTL; then the patched bench of release 1.2, the ECO
 # stage on the routed database with its gates and GDS, and the ECO's final netlist against the
-# patched RTL
-ci: model-test bench mutants route gds early layout_check final-equiv eco-bench eco eco-final-equiv
+# patched RTL, with the proof for the surviving mutant of the patched RTL
+ci: model-test bench mutants route gds early layout_check final-equiv eco-bench mutant-proof eco eco-final-equiv
 
 # The whole level and the whole sign-off run, for release 1.1 and then for the ECO of release
 # 1.2 on its routed database. Own checks and the read-back of the hand-off views run first and
