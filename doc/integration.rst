@@ -36,6 +36,44 @@ fresh session and fails on any mismatch.
      - each mode as the timer applies it to the routed block, with every
        port reference resolved to a register clock pin
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with the table read-back (Interface, "Table
+read-back"), made as an ECO on the routed database of release 1.1
+(``runs/eco.rst``). ``make eco-handoff`` writes its views to
+``build/eco/handoff``, under the same names as above, and ``make
+eco-handoff-check`` reads them back with the same checks; the views in
+``build/handoff`` stay those of release 1.1. A parent that takes release 1.2
+takes all nine files from ``build/eco/handoff``.
+
+What changes for the parent, as measured in the release 1.2 run (below):
+
+- Function: a read of ``KERNEL_U``, ``KERNEL_V`` (parts 0 to 2) or ``FACET``
+  (parts 0 to 7) while no batch runs and no start is queued returns the part
+  as stored, and is answered one ``cfg_clk`` edge later than other accesses
+  (5 edges after the take, next take at 7). Firmware that relied on such a
+  read being refused must change. ``ID`` reads ``0xA9D0_0202`` (revision 2);
+  release 1.1 reads ``0xA9D0_0102``, so firmware can tell them apart.
+- Ports, pins and outline: unchanged. The abstract is the same file byte for
+  byte as release 1.1's.
+- Timing views: new files. Over the ports that the read-back compares, the
+  figures moved by up to 7.8 ps at SS and 3.8 ps at FF, most at the west
+  edge (``vis_data[63]`` setup -74.90 to -82.37 ps and hold 229.66 to 237.46 ps
+  at SS; ``vis_ready`` clock-to-output 599.79 to 606.91 ps at SS;
+  ``cfg_rdata[0]`` clock-to-output 325.58 to 332.03 ps at SS). A parent
+  that closed against the views of release 1.1 with less margin than that
+  must time again.
+- Constraints: the same budgets; the ``-reference_pin`` of each port delay
+  names the register that the timer picks on the ECO layout (for the
+  ``cfg_*`` inputs ``u_cfg_port.cfg_rdata[10]$_DFF_P_/CLK`` in place of
+  ``u_cfg_port.req_wdata[7]$_DFF_P_/CLK``).
+- Netlist, GDS and SPEF: new files; 781 cells added and 97 removed against
+  release 1.1, no cell of release 1.1 moved or resized.
+- Scan: chain 16 holds 1,017 flops (was 1,014); the three new flops
+  ``u_regs.fetch_step[2:0]`` follow ``u_regs.ack_level``. Chain 16 inverts
+  as before.
+
 The abstract starts as the router's bloated abstract, which blocks every
 layer over the whole block. We then cut the 40 x 40 um keep-out out of the
 obstructions on M1 to M4 and on the implant layers, and clip them to the

@@ -503,6 +503,15 @@ answer by the synchronized acknowledge.
 Table words of 96 or 256 bits are staged in the core, 32 bits at a time, and
 written to their SRAM by the write of their last part.
 
+From release 1.2 a table part is also read back (``doc/interface.rst``,
+Table read-back; review rows R16 to R22). The core holds its acknowledge back
+for four ``core_clk`` cycles while it addresses the kernel tables, reads
+them, captures their words in the kernel tables' capture registers (free
+while no batch runs) and reads the facet table, whose 256-bit output goes
+straight to the answer word by part. Three flops count those cycles
+(``u_regs.fetch_step``). The change is made by ``eco/rtl.patch`` on a copy
+of the RTL of release 1.1 (``runs/eco.rst``).
+
 Resets
 ------
 
@@ -596,7 +605,8 @@ commit 692b979 declares the two-dimensional register arrays packed, because
 the sign-off rtl check paired the accumulator's bank selects crosswise
 (runs/rtl_check.rst, review row R15). It changes no function, and the RTL
 then synthesizes to 76,892 cells with the same 17,309 registers (release 1.1
-run). Scan flops, taps, the clock
+run). The table read-back of release 1.2 is a patch on a copy of this RTL,
+not a change of it (Register port above). Scan flops, taps, the clock
 trees and repair add about 9% of that on the way to the routed layout, and
 utilization counts them, so the outline is sized for the routed area of the
 frozen RTL's first layout (32,678 um2, on a trial outline of 257.58 x 193.32
