@@ -28,7 +28,10 @@ set net_of [dict create]
 set added_registers {}
 foreach register [dict get $plan registers] {
   set name [dict get $register name]
-  set inst [odb::dbInst_create $block [find_master $db SDFHx1_ASAP7_75t_R] $name]
+  # Named as the database names the registers of release 1.1, with the brackets escaped: an
+  # unescaped name reads as a bus bit, and the extracted SPEF then names the flop differently
+  # from the netlist, which leaves its nets without parasitics at sign-off.
+  set inst [odb::dbInst_create $block [find_master $db SDFHx1_ASAP7_75t_R] [string map {[ \\[ ] \\]} $name]]
   lappend added_registers $inst
   dict set net_of [dict get $register pins QN] [odb::dbNet_create $block "eco_net_[llength $added_registers]_q"]
   [$inst findITerm QN] connect [dict get $net_of [dict get $register pins QN]]

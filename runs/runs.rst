@@ -310,3 +310,46 @@ record, named in the last column.
      - 0
      - 32,426
      - release.rst
+   * - ECO of 1.2, first stage run (repair took out two patch gates that
+       the script still held; stopped)
+     - before 37f9dec
+     - ECO stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco.rst
+   * - ECO with dont_touch only (5 cells of 1.1 shifted a site; frozen
+       placement failed)
+     - before 37f9dec
+     - ECO stage, sign-off frozen
+     - +32.4
+     - 0
+     - +16.1 / +9.6
+     - 0
+     - 0
+     -
+     - eco.rst
+   * - ECO with 1.1's cells locked in repair
+     - 37f9dec
+     - ECO stage (detailed route)
+     - +32.4
+     - 0
+     - +16.1 / +9.6
+     - 0
+     - 0
+     - 32,623 (61.9%)
+     - eco.rst
+   * - ECO sign-off checks frozen, slack, electrical, clocks, sdc on that
+       layout (``--only``)
+     - b1a53d0
+     - sign-off
+     - +37.9
+     - 0
+     - +17.6 / +9.6
+     - 0
+     -
+     -
+     - eco.rst
