@@ -353,3 +353,24 @@ record, named in the last column.
      -
      -
      - eco.rst
+   * - release run 1.2, clean clone, ``make signoff`` (1.1 PASS, ECO
+       parasitics failed on the new flops' names; stopped)
+     - b1a53d0
+     - sign-off
+     - +37.9
+     - 0
+     - +17.6 / +9.6
+     - 0
+     -
+     -
+     - release.rst
+   * - flops' names escaped; ECO half of ``make signoff`` on the same clone
+     - c316980
+     - sign-off
+     - +37.9
+     - 0
+     - +17.6 / +9.6
+     - 0
+     - 0
+     - 32,494
+     - release.rst

@@ -15,3 +15,19 @@ aquifer_dgr,setup_slack_ns,0.038977
 aquifer_dgr,synth_cells,76892
 aquifer_dgr,timed_endpoints,72556
 aquifer_dgr,wire_length_um,633663
+aquifer_dgr_eco,bench_cycles_per_visibility_facet,4
+aquifer_dgr_eco,bench_row_lanes,2
+aquifer_dgr_eco,cell_area_um2,14083.6
+aquifer_dgr_eco,core_area_um2,54343.8
+aquifer_dgr_eco,die_area_um2,54343.8
+aquifer_dgr_eco,excepted_endpoints,1496
+aquifer_dgr_eco,exceptions,8
+aquifer_dgr_eco,hold_slack_ns,0.009615
+aquifer_dgr_eco,lane_cycles_per_visibility_facet,8
+aquifer_dgr_eco,max_delays_ns,0.709
+aquifer_dgr_eco,period_ns,0.709
+aquifer_dgr_eco,power_mw,102.559
+aquifer_dgr_eco,setup_slack_ns,0.03785
+aquifer_dgr_eco,synth_cells,77610
+aquifer_dgr_eco,timed_endpoints,72568
+aquifer_dgr_eco,wire_length_um,659944
