@@ -8,6 +8,134 @@ hand-off views, runs the own checks and the read-back of the views, and then
 the whole sign-off run. The figures that it recorded are in
 ``runs/signoff.csv``.
 
+Release 1.2
+-----------
+
+Release 1.2 is the functional ECO of ``runs/eco.rst`` (table read-back) on
+the routed database of release 1.1. Its sign-off configuration is
+``signoff/aquifer_dgr_eco.toml``, and ``make signoff`` runs release 1.1 and
+then the ECO.
+
+The first release run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit b1a53d0 with an empty ``build/``, gave SIGNOFF PASS for
+release 1.1 (28 passed, the same figures as the release 1.1 run, so
+``runs/signoff.csv`` did not change) and then failed the ECO's parasitics
+check on the three new flops' nets (``runs/eco.rst``, What failed on the
+way); the rest of that ECO run was stopped. Commit c316980 mends the flops'
+names and changes nothing that release 1.1 reads: the routed DEF of release
+1.1 and the ECO's routed DEF are byte for byte those of the working build.
+The same clone was then brought to c316980 and ran the ECO half of ``make
+signoff`` as its recipe gives it (``make eco-handoff``, ``make
+eco-own-checks``, ``make eco-handoff-check``, then ``signoff run
+signoff/aquifer_dgr_eco.toml --record --out build/signoff-eco``, at ``-j 5``
+in place of 4, in 4,005 s). So the release 1.2 figures come from a clean
+clone, but release 1.1 and the ECO were not signed off by one ``make
+signoff`` call of the same commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=77610 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14084 wire_length_um=6.5994e+05 power_mw=102.56 period_ns=0.709 setup_slack_ns=0.03785 hold_slack_ns=0.009615 timed_endpoints=72568 exceptions=8 excepted_endpoints=1496 max_delays_ns=0.709 lane_cycles_per_visibility_facet=8
+
+Summary lines of the report:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 112 s
+   PASS  size         2 of 2 items passed, 124 s
+   PASS  grid         7 of 7 items passed, 141 s
+   PASS  structure    6 of 6 items passed, 142 s
+   PASS  design       14 of 14 items passed, 153 s
+   PASS  crossings    5 of 5 items passed, 438 s
+   PASS  frozen       7 of 7 items passed, 455 s
+   PASS  lvs          7 of 7 items passed, 725 s
+   PASS  equiv        6 of 6 items passed, 1031 s
+   PASS  parasitics   3 of 3 items passed, 1127 s
+   PASS  electrical   13 of 13 items passed, 1127 s
+   PASS  slack        36 of 36 items passed, 1133 s
+   PASS  corners      11 of 11 items passed, 1134 s
+   PASS  macros       15 of 15 items passed, 1866 s
+   PASS  power        4 of 4 items passed, 2020 s
+   PASS  bench        16 of 16 items passed, 2153 s
+   PASS  ir           2 of 2 items passed, 2322 s
+   PASS  routing      6 of 6 items passed, 2396 s
+   PASS  coverage     3 of 3 items passed, 2474 s
+   PASS  rtl          7 of 7 items passed, 2623 s
+   PASS  exceptions   3 of 3 items passed, 2663 s
+   PASS  clocks       16 of 16 items passed, 2664 s
+   PASS  constrained  19 of 19 items passed, 2664 s
+   PASS  sdc          21 of 21 items passed, 2664 s
+   PASS  gatesim      24 of 24 items passed, 2983 s
+   PASS  drc          3 of 3 items passed, 3942 s
+   PASS  mutants      2 of 2 items passed, 3984 s
+   PASS  goals        8 of 8 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - setup slack SS / TT / FF (ps)
+     - +37.9 / +140.4 / +188.8
+     - +66.9 / +256.1 / +346.2
+   * - hold slack SS / TT / FF (ps)
+     - +17.6 / +14.1 / +9.6
+     - +17.6 / +14.1 / +9.6
+   * - port skew, ``core_clk``, SS / TT / FF (ps)
+     - 14.2 / 8.6 / 9.1
+     - the same
+
+The worst setup path at SS in both modes is the new read path from
+``u_cfg_port.req_addr[1]`` to ``u_regs.ack_rdata[12]`` under the 709 ps
+bound of the register-port crossing (``runs/eco.rst``). IR drop was 0.98%
+at most. Power was 102.6 mW at TT on the workload run (2.1 mW leakage,
+35.1 mW the SRAMs' estimate). DRC gave 0 markers in the judged rules
+(116,447 in the rules that stock blocks also break), the router 0
+violations, and LVS passed. The frozen figures were 781 cells added, 97
+removed, 0 moved, 0 resized and 1,566 nets rerouted, within the goals. The
+wire length grew by 4.1% (633,663 to 659,944 um), most of it the facet
+table's 256-bit output, whose upper half fed nothing in release 1.1 and now
+runs to the answer word's part select. Mutants were 30 of 30 and 18 of 20
+(control), coverage 100% of lines and 99.56% of branches, the bench 12 of
+12 runs and gate simulation 24 of 24 on the ECO netlist. The rtl check left
+11 of 53,971 compare points to its random runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check or view (ECO)
+     - result
+   * - scan flush, final netlist
+     - pass, 18 chains, 17,312 of 17,312 registers (chain 16: 1,017)
+   * - four-state reset, synthesized and final netlists
+     - pass
+   * - utilization and SLVT share, routed
+     - 61.9%; SLVT 14.8%
+   * - register fanout, synthesized and final netlists
+     - pass, at most 32 loads
+   * - clock tree
+     - pass, ``core_clk`` insertion 354.5 to 393.4 ps, skew 38.9 ps (1.1:
+       352.9 to 388.1, 35.1); ``cfg_clk`` 157.5 to 161.5 ps, skew 4.0 ps;
+       SRAM clocks 37.9 ps ahead of the registers' mean to 13.3 ps behind
+   * - hand-off read-back of ``build/eco/handoff``
+     - pass
+
+The release bars were then run on the same clone and build, ``signoff run
+signoff/aquifer_dgr_eco.toml -j 5 --release --out
+build/signoff-eco-release``:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aquifer_dgr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 3,728 s. Every check passed again with the same figures, and
+``record`` compared them with the ``runs/signoff.csv`` rows of
+``aquifer_dgr_eco`` that the first run had written. Release 1.2 is signed
+off.
+
 Release 1.1
 -----------
 
