@@ -47,7 +47,7 @@ eco-handoff-check`` reads them back with the same checks; the views in
 ``build/handoff`` stay those of release 1.1. A parent that takes release 1.2
 takes all nine files from ``build/eco/handoff``.
 
-What changes for the parent, as measured in the release 1.2 run (below):
+What changes for the parent, as measured in the release 1.2 run (``runs/release.rst``):
 
 - Function: a read of ``KERNEL_U``, ``KERNEL_V`` (parts 0 to 2) or ``FACET``
   (parts 0 to 7) while no batch runs and no start is queued returns the part
