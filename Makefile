@@ -7,10 +7,9 @@ SHELL := bash
 BUILD := build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
-ECO_SIGNOFF_CONFIG := signoff/aquifer_dgr_eco.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all bench mutants eco-bench eco-mutants mutant-proof early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all bench mutants mutant-proof early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -20,9 +19,6 @@ include tools/synth.mk
 # Layout stages, hand-off views, the final netlist against the RTL
 include tools/layout.mk
 include tools/equiv.mk
-
-# Functional ECO of release 1.2 on the routed database of release 1.1
-include tools/eco.mk
 
 # Own design checks on the synthesized netlist and the routed layout
 FINAL_DEF = $(BUILD)/layout/8_route.def
@@ -39,21 +35,14 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-mutants
 
-# The same on the patched RTL and bench of release 1.2
-eco-bench: $(BUILD)/eco/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
-
-eco-mutants: $(BUILD)/eco/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-eco-mutants
-
-# A control mutant of the patched RTL survives by loading the table addresses outside table
-# accesses. Proof by induction that no handshake of the register port tells it apart where the
+# A control mutant of the register port (aq_regs.sv) survives by loading the table addresses
+# outside table accesses. Proof by induction that no handshake of the register port tells it apart where the
 # tables take the address; the same proof with the port's hold rule broken must fail.
-MUTANT_PROOF_DIR = $(BUILD)/eco/mutant_proof
-MUTANT_PROOF_FILES = $(addprefix $(ECO_SRC)/rtl/,aq_pkg.sv aq_sync2.sv aq_clock_gate.sv aq_regs.sv) \
+MUTANT_PROOF_DIR = $(BUILD)/mutant_proof
+MUTANT_PROOF_FILES = $(addprefix rtl/,aq_pkg.sv aq_sync2.sv aq_clock_gate.sv aq_regs.sv) \
   tb/models/ICGx1_ASAP7_75t_R.sv tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
 
-mutant-proof: $(ECO_SRC)/patched tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
+mutant-proof: tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
 	rm -rf $(MUTANT_PROOF_DIR)
 	mkdir -p $(MUTANT_PROOF_DIR)
 	cp $(MUTANT_PROOF_FILES) $(MUTANT_PROOF_DIR)/
@@ -72,25 +61,19 @@ model-test:
 
 # Continuous integration: unit tests, bench, mutants and coverage, the flow through detailed
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
-# check, and the final netlist against the RTL; then the patched bench of release 1.2, the ECO
-# stage on the routed database with its gates and GDS, and the ECO's final netlist against the
-# patched RTL, with the proof for the surviving mutant of the patched RTL
-ci: model-test bench mutants route gds early layout_check final-equiv eco-bench mutant-proof eco eco-final-equiv
+# check, the final netlist against the RTL, and the proof for the surviving mutant of the register
+# port
+ci: model-test bench mutants mutant-proof route gds early layout_check final-equiv
 
-# The whole level and the whole sign-off run, for release 1.1 and then for the ECO of release
-# 1.2 on its routed database. Own checks and the read-back of the hand-off views run first and
-# their result is kept, so that the sign-off runs go ahead and make still fails on a miss of any
-# of them. SIGNOFF_FLAGS=--record writes the figures of both to runs/signoff.csv.
+# The whole level and the whole sign-off run. Own checks and the read-back of the hand-off views
+# run first and their result is kept, so that the sign-off run goes ahead and make still fails on
+# a miss of any of them. SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: route gds handoff
 	status=0; $(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) eco-handoff || exit 1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-handoff-check || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco || status=1; \
 	exit $$status
 
 signoff-record:
@@ -99,4 +82,4 @@ signoff-record:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
 	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
-	  $(BUILD)/eco $(BUILD)/signoff-eco $(BUILD)/signoff-eco-bench $(BUILD)/signoff-eco-mutants
+	  $(BUILD)/mutant_proof

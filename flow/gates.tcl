@@ -33,14 +33,15 @@ proc check_endpoints {} {
 }
 
 # A row of the pending list, NAME:CHECK or NAME:CHECK:ITEM with * in NAME and ITEM, lets a miss
-# through. The list is signoff/pending unless PENDING_FILE names another, and a missing list is empty.
+# through. The list is tb/pending unless PENDING_FILE names another. A missing list stops the
+# gate: read as empty, a list that moved would pass nothing that it should, and say nothing.
 proc pending {check item} {
-  set file signoff/pending
+  set file tb/pending
   if {[info exists ::env(PENDING_FILE)]} {
     set file $::env(PENDING_FILE)
   }
   if {![file exists $file]} {
-    return 0
+    error "pending list $file not found"
   }
   set channel [open $file]
   set rows [split [read $channel] \n]

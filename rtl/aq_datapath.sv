@@ -7,6 +7,10 @@ module aq_datapath (
   input  logic         ktab_write_v,
   input  logic [7:0]   ktab_address,
   input  logic [95:0]  ktab_data,
+  input  logic         ktab_read,
+  input  logic         ktab_capture,
+  output logic [95:0]  ktab_taps_u,
+  output logic [95:0]  ktab_taps_v,
   input  logic         rec_valid_e1,
   input  logic [19:0]  rec_u_e1,
   input  logic [19:0]  rec_v_e1,
@@ -67,6 +71,8 @@ module aq_datapath (
     .ktab_write_v(ktab_write_v),
     .ktab_address(ktab_address),
     .ktab_data   (ktab_data),
+    .ktab_read   (ktab_read),
+    .ktab_capture(ktab_capture),
     .valid_e1    (rec_valid_e1),
     .phase_u_e1  (rec_u_e1[7:0]),
     .phase_v_e1  (rec_v_e1[7:0]),
@@ -76,6 +82,9 @@ module aq_datapath (
     .taps_u_e5   (taps_u_e5),
     .taps_v_e5   (taps_v_e5)
   );
+
+  assign ktab_taps_u = taps_u_e5;
+  assign ktab_taps_v = taps_v_e5;
 
   logic [127:0] weights_lane0_re_e8;
   logic [127:0] weights_lane0_im_e8;

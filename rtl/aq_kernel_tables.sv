@@ -1,4 +1,4 @@
-// Kernel tables U and V with their write port and read capture.
+// Kernel tables U and V with their register-port access and read capture.
 // The kernel phases of a visibility are registered at E2 and become the table addresses at E3,
 // so both tables are read at E4. Their words are captured at E5 on a gated clock and then hold
 // until the next visibility, at least 4 cycles later, while the weights are formed from them.
@@ -10,6 +10,8 @@ module aq_kernel_tables (
   input  logic        ktab_write_v,
   input  logic [7:0]  ktab_address,
   input  logic [95:0] ktab_data,
+  input  logic        ktab_read,
+  input  logic        ktab_capture,
   input  logic        valid_e1,
   input  logic [7:0]  phase_u_e1,
   input  logic [7:0]  phase_v_e1,
@@ -49,7 +51,8 @@ module aq_kernel_tables (
   end
 
   // table ports
-  // Table writes are refused while a batch runs, so they never meet a read.
+  // Register-port accesses are refused while a batch runs, so they never meet a
+  // visibility. A register-port read reads both tables and captures both words.
   logic       enable_u;
   logic       enable_v;
   logic       write_u;
@@ -64,16 +67,16 @@ module aq_kernel_tables (
       write_u <= 1'b0;
       write_v <= 1'b0;
     end else begin
-      enable_u <= valid_e2 || ktab_write_u;
-      enable_v <= valid_e2 || ktab_write_v;
+      enable_u <= valid_e2 || ktab_write_u || ktab_read;
+      enable_v <= valid_e2 || ktab_write_v || ktab_read;
       write_u <= ktab_write_u;
       write_v <= ktab_write_v;
     end
   end
 
   always_ff @(posedge clk) begin
-    address_u <= ktab_write_u ? ktab_address : phase_u_e2;
-    address_v <= ktab_write_v ? ktab_address : phase_v_e2;
+    address_u <= ktab_write_u || ktab_read ? ktab_address : phase_u_e2;
+    address_v <= ktab_write_v || ktab_read ? ktab_address : phase_v_e2;
   end
 
   // write word
@@ -120,7 +123,7 @@ module aq_kernel_tables (
 
   aq_clock_gate capture_gate (
     .clk        (clk),
-    .enable     (valid_e4),
+    .enable     (valid_e4 || ktab_capture),
     .test_enable(test_enable),
     .gated_clk  (capture_clk)
   );

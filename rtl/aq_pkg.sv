@@ -12,7 +12,7 @@ package aq_pkg;
 
   localparam int LATENCY = 44;
 
-  localparam logic [31:0] ID_VALUE = {16'hA9D0, 8'd1, 8'(ROW_LANES)};
+  localparam logic [31:0] ID_VALUE = {16'hA9D0, 8'd2, 8'(ROW_LANES)};
 
   localparam int SCAN_CHAINS = 18;
 

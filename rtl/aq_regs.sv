@@ -1,6 +1,7 @@
 // Register file on the core side of the register port. The request level is
 // synchronized, and the access is performed or refused at the edge where we
-// first see it high. The acknowledge, error and read data then hold until the
+// first see it high. A table read is answered four cycles later, once the word
+// has been read. The acknowledge, error and read data then hold until the
 // request is seen low. These handshake registers ignore the core reset, so an
 // answer given before a reset is never lost, and a request seen during reset
 // is refused. A request seen while the cfg_clk side is in reset (cfg_rst_n
@@ -28,14 +29,21 @@ module aq_regs (
   output logic         ftab_write,
   output logic [5:0]   ftab_address,
   output logic [255:0] ftab_data,
+  output logic         ftab_read,
+  input  logic [255:0] ftab_read_data,
   output logic         ktab_write_u,
   output logic         ktab_write_v,
   output logic [7:0]   ktab_address,
-  output logic [95:0]  ktab_data
+  output logic [95:0]  ktab_data,
+  output logic         ktab_read,
+  output logic         ktab_capture,
+  input  logic [95:0]  ktab_taps_u,
+  input  logic [95:0]  ktab_taps_v
 );
 
   logic req_seen;
   logic access;
+  logic [2:0] fetch_step;
 
   // The address and data are not synchronized. They are stable for at least
   // two cycles before the synchronized request rises and are only used with it.
@@ -71,6 +79,7 @@ module aq_regs (
   // accept or refuse
   logic tables_busy;
   logic table_write_ok;
+  logic table_read_ok;
   logic start_write_ok;
   logic status_write_ok;
   logic read_ok;
@@ -79,10 +88,12 @@ module aq_regs (
 
   assign tables_busy = sched_running || sched_queued;
   assign table_write_ok = req_we && is_table && !tables_busy;
+  assign table_read_ok = !req_we && is_table && !tables_busy;
   assign start_write_ok = req_we && is_start && !sched_queued;
   assign status_write_ok = req_we && is_status;
   assign read_ok = !req_we && (is_id || is_start || is_status);
-  assign performed = !rst && !port_rst && (read_ok || start_write_ok || status_write_ok || table_write_ok);
+  assign performed = !rst && !port_rst
+                     && (read_ok || start_write_ok || status_write_ok || table_write_ok || table_read_ok);
   assign commit = access && performed;
 
   // status
@@ -104,12 +115,41 @@ module aq_regs (
   assign status_word = {22'd0, marker_errors, 6'd0, sched_queued, sched_running};
   assign read_value = is_id ? aq_pkg::ID_VALUE : is_status ? status_word : 32'd0;
 
+  // table read
+  // A table read stays accepted while the acknowledge is held back for four
+  // cycles. The kernel tables are addressed in the first, read in the second
+  // and captured in the third, when the facet table is read, and the fourth
+  // loads the answer. A reset in these cycles refuses the read like any access
+  // seen in reset, so the answer is still given.
+  logic fetch_active;
+  logic fetch_hold;
+  logic table_answer;
+  logic [95:0] kernel_taps;
+  logic [31:0] kernel_word;
+  logic [31:0] table_word;
+
+  assign fetch_active = commit && table_read_ok;
+  assign fetch_hold = fetch_active && fetch_step != 3'd4;
+  assign table_answer = fetch_active && fetch_step == 3'd4;
+
+  always_ff @(posedge clk) begin
+    fetch_step <= fetch_hold ? fetch_step + 3'd1 : 3'd0;
+  end
+
+  assign ktab_read = fetch_step == 3'd1;
+  assign ktab_capture = fetch_step == 3'd3;
+  assign ftab_read = fetch_step == 3'd3;
+
+  assign kernel_taps = is_kernel_v ? ktab_taps_v : ktab_taps_u;
+  assign kernel_word = req_addr[1] ? kernel_taps[95:64] : req_addr[0] ? kernel_taps[63:32] : kernel_taps[31:0];
+  assign table_word = is_facet ? ftab_read_data[32*req_addr[2:0]+:32] : kernel_word;
+
   // answer, held until the request falls
   always_ff @(posedge clk) begin
-    ack_level <= req_seen;
+    ack_level <= req_seen && !fetch_hold;
     if (access) begin
       ack_err <= !performed;
-      ack_rdata <= commit && read_ok ? read_value : 32'd0;
+      ack_rdata <= commit && read_ok ? read_value : table_answer ? table_word : 32'd0;
     end
   end
 
@@ -126,7 +166,7 @@ module aq_regs (
       start_length_m1 <= req_wdata[8:0];
       start_facets_m1 <= req_wdata[21:16];
     end
-    if (commit && table_write_ok) begin
+    if (commit && (table_write_ok || table_read_ok)) begin
       ktab_address <= req_addr[9:2];
       ftab_address <= req_addr[8:3];
     end

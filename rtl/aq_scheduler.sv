@@ -22,6 +22,8 @@ module aq_scheduler
   input  logic                ftab_write,
   input  logic [5:0]          ftab_address,
   input  logic [255:0]        ftab_data,
+  input  logic                ftab_read,
+  output logic [255:0]        ftab_read_data,
 
   output logic [1:0]          batches_started,
   output logic [1:0][8:0]     batch_length_m1,
@@ -326,9 +328,9 @@ module aq_scheduler
     capture_slot <= read_slot;
   end
 
-  // Table writes only come while no batch is started, so they never meet a parameter read.
-  assign table_enable = ftab_write || table_read;
-  assign table_address = ftab_write ? ftab_address : table_read_address;
+  // Register-port writes and reads only come while no batch is started, so they never meet a parameter read.
+  assign table_enable = ftab_write || ftab_read || table_read;
+  assign table_address = ftab_write || ftab_read ? ftab_address : table_read_address;
 
   aq_sram_64x256 u_facet_table (
     .clk         (clk),
@@ -340,9 +342,7 @@ module aq_scheduler
     .read_data   (table_read_data)
   );
 
-  logic [127:0] unused_table_bits;
-
-  assign unused_table_bits = table_read_data[255:128];
+  assign ftab_read_data = table_read_data;
 
   // parameter sets
   logic [1:0] bias_capture;
@@ -423,8 +423,8 @@ module aq_scheduler
     if (!rst) begin
       assert (!(start_write && !start_accept))
         else $error("START taken with a start already queued");
-      assert (!(ftab_write && table_read))
-        else $error("facet table written during a parameter read");
+      assert (!((ftab_write || ftab_read) && table_read))
+        else $error("facet table accessed by the register port during a parameter read");
       assert (!(tile_done && tile_loaded[tile_done_slot]))
         else $error("tile completed into a slot whose tile is not yet used");
       assert (!(first_record_e0 && !set_valid[slot_e0]))

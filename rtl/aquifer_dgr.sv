@@ -101,10 +101,16 @@ module aquifer_dgr
   logic         ftab_write;
   logic [5:0]   ftab_address;
   logic [255:0] ftab_data;
+  logic         ftab_read;
+  logic [255:0] ftab_read_data;
   logic         ktab_write_u;
   logic         ktab_write_v;
   logic [7:0]   ktab_address;
   logic [95:0]  ktab_data;
+  logic         ktab_read;
+  logic         ktab_capture;
+  logic [95:0]  ktab_taps_u;
+  logic [95:0]  ktab_taps_v;
 
   aq_regs u_regs (
     .clk             (core_clk),
@@ -128,10 +134,16 @@ module aquifer_dgr
     .ftab_write      (ftab_write),
     .ftab_address    (ftab_address),
     .ftab_data       (ftab_data),
+    .ftab_read       (ftab_read),
+    .ftab_read_data  (ftab_read_data),
     .ktab_write_u    (ktab_write_u),
     .ktab_write_v    (ktab_write_v),
     .ktab_address    (ktab_address),
-    .ktab_data       (ktab_data)
+    .ktab_data       (ktab_data),
+    .ktab_read       (ktab_read),
+    .ktab_capture    (ktab_capture),
+    .ktab_taps_u     (ktab_taps_u),
+    .ktab_taps_v     (ktab_taps_v)
   );
 
   // scheduler
@@ -170,6 +182,8 @@ module aquifer_dgr
     .ftab_write        (ftab_write),
     .ftab_address      (ftab_address),
     .ftab_data         (ftab_data),
+    .ftab_read         (ftab_read),
+    .ftab_read_data    (ftab_read_data),
     .batches_started   (batches_started),
     .batch_length_m1   (batch_length_m1),
     .batches_received  (batches_received),
@@ -348,6 +362,10 @@ module aquifer_dgr
     .ktab_write_v   (ktab_write_v),
     .ktab_address   (ktab_address),
     .ktab_data      (ktab_data),
+    .ktab_read      (ktab_read),
+    .ktab_capture   (ktab_capture),
+    .ktab_taps_u    (ktab_taps_u),
+    .ktab_taps_v    (ktab_taps_v),
     .rec_valid_e1   (rec_valid_e1),
     .rec_u_e1       (rec_u_e1),
     .rec_v_e1       (rec_v_e1),

@@ -91,3 +91,9 @@ max = 8.0
 figure = "die_area_um2"
 min = 54340.0
 max = 54348.0
+
+# Power at TT on the workload run, over the whole run as every release has measured it
+# (102.5 mW at release 1.2): at least 10% less, from clock gating where registers idle
+[[goal]]
+figure = "power_mw"
+max = 92.0

@@ -1,7 +1,8 @@
 // Bit-exact arithmetic of the degridder, used by the testbench scoreboard
 package aq_tb_model;
 
-  localparam logic [31:0] ID_VALUE = 32'hA9D0_0102;
+  localparam logic [31:0] ID_VALUE = 32'hA9D0_0202;
+  localparam logic [31:0] ID_REVISION_1 = 32'hA9D0_0102;
   localparam longint GAIN = 159188;
   localparam int LATENCY = 44;
   localparam int N_FILL = 16;
@@ -15,6 +16,7 @@ package aq_tb_model;
   localparam logic [11:0] BASE_KERNEL_U = 12'h400;
   localparam logic [11:0] BASE_KERNEL_V = 12'h800;
   localparam logic [11:0] BASE_FACET = 12'hC00;
+  localparam logic [11:0] END_TABLES = 12'hE00;
 
   // One tile of 64 x 64 cells, {im, re} each, filled beat by beat
   class Tile;
