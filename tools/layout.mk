@@ -81,7 +81,7 @@ grt: $(RESULTS_DIR)/7_grt.odb
 
 # Detailed route, fill and the final netlist. The stage stops on an unconnected supply, an unrouted
 # net or an unconstrained endpoint, and on router violations or negative slack that the pending
-# list (signoff/pending unless PENDING_FILE names another) leaves out.
+# list (tb/pending unless PENDING_FILE names another) leaves out.
 # laypnr's own wiring check also finds opens in nets that have some wire. The route stage sources
 # it as a hook after the router, and make writes the hook from here.
 define ROUTE_HOOK
@@ -92,14 +92,14 @@ if {$$wiring_faults} {
 endef
 export ROUTE_HOOK
 export POST_DETAIL_ROUTE_TCL ?= $(RESULTS_DIR)/route_hook.tcl
-export PENDING_FILE ?= signoff/pending
+export PENDING_FILE ?= tb/pending
 
 $(RESULTS_DIR)/route_hook.tcl: tools/layout.mk
 	mkdir -p $(@D)
 	printenv ROUTE_HOOK > $@
 
 $(RESULTS_DIR)/8_route.odb $(RESULTS_DIR)/$(DESIGN_NAME)_final.v &: $(RESULTS_DIR)/7_grt.odb flow/detail_route.tcl \
-    flow/gates.tcl $(POST_DETAIL_ROUTE_TCL) $(wildcard $(PENDING_FILE)) $(CORNER_INPUTS) $(LAYOUT_INPUTS)
+    flow/gates.tcl $(POST_DETAIL_ROUTE_TCL) $(PENDING_FILE) $(CORNER_INPUTS) $(LAYOUT_INPUTS)
 	$(TIMED) $(LOG_DIR)/8_route.time $(PNR) -log $(LOG_DIR)/8_route.log flow/detail_route.tcl > /dev/null
 
 $(RESULTS_DIR)/$(DESIGN_NAME)_routed.png: $(RESULTS_DIR)/8_route.odb flow/layout_image.tcl
