@@ -83,8 +83,10 @@ def main():
     parser.add_argument("--layers", nargs="+", required=True)
     arguments = parser.parse_args()
 
+    # The writer's comment header names its own version, which must not change the block's
+    # abstract (lef/aquifer_dgr.lef is compared byte for byte with the built one).
     with open(arguments.lef_in) as lef:
-        lines = lef.readlines()
+        lines = [line for line in lef if not line.startswith("#")]
     hole = tuple(int(round(value * DBU)) for value in arguments.keep_out)
     lines, cut_count = open_keep_out(lines, hole, set(arguments.layers))
     if not cut_count:

@@ -55,3 +55,8 @@ scheme = "qualified"
 from = ["u_cfg_port.req_we*", "u_cfg_port.req_addr*", "u_cfg_port.req_wdata*", "u_regs.ack_rdata*", "u_regs.ack_err*"]
 modes = ["func"]
 reason = "request words held stable while the request level is high, and answer words held while the acknowledge level is high"
+
+# Abstract of the block, unchanged since release 1.1 (lef/README.rst)
+[[rebuilt]]
+committed = "lef/aquifer_dgr.lef"
+built = "build/handoff/aquifer_dgr.lef"
