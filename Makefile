@@ -9,7 +9,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all bench mutants mutant-proof early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all bench mutants mutant-proof batch-window early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -51,6 +51,31 @@ mutant-proof: tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
 	cd $(MUTANT_PROOF_DIR) && { sby -f regs_address_shadow.sby loose > loose.log 2>&1 || true; } && tail -n 3 loose.log \
 	  && grep -q 'DONE (FAIL, rc=0)' loose.log
 
+# Window of the workload's two batches for the power check. The bench is built as sign-off builds
+# it, with a monitor bound to its top, and runs from the project root like the power check's run.
+# The run's window must equal [power] from_ns and to_ns of the batches configuration.
+BATCH_WINDOW_ROOT ?= .
+BATCH_WINDOW_DIR ?= $(BUILD)/batch_window
+BATCH_WINDOW_CONFIG ?= signoff/aquifer_dgr_batches.toml
+BATCH_WINDOW_SOURCES := $(shell python3 -c 'import json, sys; root = sys.argv[1]; design = json.load(open(root + "/design.json")); \
+  print(" ".join(root + "/" + name for name in design["files"] + design["bench"]["files"]))' $(BATCH_WINDOW_ROOT))
+BATCH_WINDOW_MODELS = $(wildcard $(BATCH_WINDOW_ROOT)/rtl/models/*.sv) $(BATCH_WINDOW_ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+
+$(BATCH_WINDOW_DIR)/obj/bench: $(BATCH_WINDOW_MODELS) $(BATCH_WINDOW_SOURCES) tests/own/batch_window.sv
+	rm -rf $(BATCH_WINDOW_DIR)
+	mkdir -p $(BATCH_WINDOW_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --top-module aquifer_dgr_tb --Mdir $(BATCH_WINDOW_DIR)/obj -o bench --build-jobs $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -I$(BATCH_WINDOW_ROOT)/rtl -I$(BATCH_WINDOW_ROOT)/tb \
+	  $(BATCH_WINDOW_MODELS) $(BATCH_WINDOW_SOURCES) tests/own/batch_window.sv > $(BATCH_WINDOW_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BATCH_WINDOW_DIR)/build.log; exit 1; }
+
+batch-window: $(BATCH_WINDOW_DIR)/obj/bench
+	$(BATCH_WINDOW_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.709 > $(BATCH_WINDOW_DIR)/run.log 2>&1 || true
+	grep '^BATCH' $(BATCH_WINDOW_DIR)/run.log || true
+	python3 scripts/batch_window.py $(BATCH_WINDOW_DIR)/run.log $(BATCH_WINDOW_CONFIG) --same-as $(SIGNOFF_CONFIG)
+
 # Constraints and taps on the placed design
 early: $(BUILD)/layout/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/layout/5_place.def --out $(BUILD)/signoff-early
@@ -82,4 +107,4 @@ signoff-record:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
 	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
-	  $(BUILD)/mutant_proof
+	  $(BUILD)/mutant_proof $(BUILD)/batch_window
