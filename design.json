@@ -13,6 +13,7 @@
     "rtl/aq_decode.sv",
     "rtl/aq_delay_line.sv",
     "rtl/aq_gain.sv",
+    "rtl/aq_gated_delay_line.sv",
     "rtl/aq_grid_bank.sv",
     "rtl/aq_grid_cache.sv",
     "rtl/aq_grid_fill.sv",

@@ -2,6 +2,9 @@
 // Every visibility of a batch has a running sum {Q, I} in entry i, held in bank i[0] at address
 // i[8:1]. A later facet reads the entry at E41 and adds its term with saturation at E43. The sum
 // is written back at E44, or on the last facet loaded into the output register instead.
+// The buffer word and the sum are on clock gates, open in the cycle in which the valid marker
+// stands at their input: every use of them (bank write, output register) follows a valid one.
+// valid_e40 and valid_e41 also open the rotator's last stages.
 module aq_accumulator (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +15,8 @@ module aq_accumulator (
   input  logic [8:0]  index_e39,
   input  logic [31:0] term_i_e42,
   input  logic [31:0] term_q_e42,
+  output logic        valid_e40,
+  output logic        valid_e41,
   output logic        pred_valid,
   output logic [63:0] pred_data
 );
@@ -28,8 +33,6 @@ module aq_accumulator (
   endfunction
 
   // markers
-  logic       valid_e40;
-  logic       valid_e41;
   logic       valid_e42;
   logic       first_e40;
   logic       last_e40;
@@ -131,8 +134,24 @@ module aq_accumulator (
 
   // buffer word
   logic [63:0] buffer_e42;
+  logic        buffer_clk;
+  logic        total_clk;
 
-  always_ff @(posedge clk) begin
+  aq_clock_gate buffer_gate (
+    .clk        (clk),
+    .enable     (valid_e41),
+    .test_enable(test_enable),
+    .gated_clk  (buffer_clk)
+  );
+
+  aq_clock_gate total_gate (
+    .clk        (clk),
+    .enable     (valid_e42),
+    .test_enable(test_enable),
+    .gated_clk  (total_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       buffer_e42[16*quarter+:16] <= (read_data[0][16*quarter+:16] & {16{take_e41[0][quarter]}})
                                   | (read_data[1][16*quarter+:16] & {16{take_e41[1][quarter]}});
@@ -140,7 +159,7 @@ module aq_accumulator (
   end
 
   // saturating add
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     total_e43[31:0] <= add_saturated(buffer_e42[31:0], term_i_e42);
     total_e43[63:32] <= add_saturated(buffer_e42[63:32], term_q_e42);
   end

@@ -31,10 +31,16 @@ module aq_datapath (
 );
 
   // visibility markers
+  // valid_e[k] is the valid marker of the visibility at E(k). The marker line stays on the free
+  // clock, since its stages open the clock gates of the stages that follow them.
   logic       valid_e39;
   logic       first_e39;
   logic       last_e39;
   logic [8:0] index_e39;
+  logic [37:0][2:0] marker_taps;
+  logic [41:1] valid_e;
+  logic       valid_e40;
+  logic       valid_e41;
 
   aq_delay_line #(
     .WIDTH (3),
@@ -44,18 +50,44 @@ module aq_datapath (
     .clk     (clk),
     .rst     (rst),
     .data_in ({rec_valid_e1, rec_first_e1, rec_last_e1}),
-    .data_out({valid_e39, first_e39, last_e39})
+    .data_out({valid_e39, first_e39, last_e39}),
+    .taps    (marker_taps)
   );
 
-  aq_delay_line #(
+  assign valid_e[1] = rec_valid_e1;
+  for (genvar k = 2; k <= 39; k++) begin : gen_valid
+    assign valid_e[k] = marker_taps[k-2][2];
+  end
+  assign valid_e[40] = valid_e40;
+  assign valid_e[41] = valid_e41;
+
+  aq_gated_delay_line #(
     .WIDTH (9),
     .STAGES(38)
   ) index_delay (
-    .clk     (clk),
-    .rst     (1'b0),
-    .data_in (rec_index_e1),
-    .data_out(index_e39)
+    .clk        (clk),
+    .test_enable(test_enable),
+    .stage_valid(valid_e[38:1]),
+    .data_in    (rec_index_e1),
+    .data_out   (index_e39)
   );
+
+  // Idle gates of the weights and the lanes, each a register that looks one cycle ahead along
+  // the marker line. The weights are open while a visibility stands at E4 to E10 (its kernel
+  // capture to its last row pair's weights), the lanes while one stands at E8 to E15 (its first
+  // row pair's cells to its total). The reset shuts both, as it clears the markers.
+  logic weights_open;
+  logic lanes_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      weights_open <= 1'b0;
+      lanes_open <= 1'b0;
+    end else begin
+      weights_open <= |valid_e[9:3];
+      lanes_open <= |valid_e[14:7];
+    end
+  end
 
   // kernel
   logic        taps_valid_e4;
@@ -93,6 +125,8 @@ module aq_datapath (
 
   aq_weights weights (
     .clk                (clk),
+    .test_enable        (test_enable),
+    .open               (weights_open),
     .valid_e4           (taps_valid_e4),
     .row_odd_e4         (row_odd_e4),
     .taps_u_e5          (taps_u_e5),
@@ -112,6 +146,8 @@ module aq_datapath (
   aq_lane lane0 (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
+    .open         (lanes_open),
     .first_e8     (cells_first_e8),
     .cells_e8     (cells_lane0_e8),
     .weights_re_e8(weights_lane0_re_e8),
@@ -123,6 +159,8 @@ module aq_datapath (
   aq_lane lane1 (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
+    .open         (lanes_open),
     .first_e8     (cells_first_e8),
     .cells_e8     (cells_lane1_e8),
     .weights_re_e8(weights_lane1_re_e8),
@@ -137,6 +175,8 @@ module aq_datapath (
 
   aq_phase phase (
     .clk         (clk),
+    .test_enable (test_enable),
+    .valid_e     (valid_e[16:1]),
     .u_e1        (rec_u_e1),
     .v_e1        (rec_v_e1),
     .w_e1        (rec_w_e1),
@@ -152,6 +192,8 @@ module aq_datapath (
 
   aq_rotator rotator (
     .clk         (clk),
+    .test_enable (test_enable),
+    .valid_e     (valid_e[41:16]),
     .lane0_re_e16(lane0_re_e16),
     .lane0_im_e16(lane0_im_e16),
     .lane1_re_e16(lane1_re_e16),
@@ -173,6 +215,8 @@ module aq_datapath (
     .index_e39  (index_e39),
     .term_i_e42 (term_i_e42),
     .term_q_e42 (term_q_e42),
+    .valid_e40  (valid_e40),
+    .valid_e41  (valid_e41),
     .pred_valid (pred_valid),
     .pred_data  (pred_data)
   );

@@ -1,4 +1,5 @@
-// Register chain that delays a bus by a fixed number of cycles
+// Register chain that delays a bus by a fixed number of cycles; taps gives every stage, the
+// first at index 0
 module aq_delay_line #(
   parameter int WIDTH = 1,
   parameter int STAGES = 1,
@@ -7,7 +8,8 @@ module aq_delay_line #(
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] data_in,
-  output logic [WIDTH-1:0] data_out
+  output logic [WIDTH-1:0] data_out,
+  output logic [STAGES-1:0][WIDTH-1:0] taps
 );
 
   logic [WIDTH-1:0] stage [STAGES];
@@ -25,5 +27,9 @@ module aq_delay_line #(
   end
 
   assign data_out = stage[STAGES - 1];
+
+  for (genvar index = 0; index < STAGES; index++) begin : gen_tap
+    assign taps[index] = stage[index];
+  end
 
 endmodule

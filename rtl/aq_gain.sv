@@ -1,6 +1,9 @@
 // CORDIC gain correction of one part, rounded to Q8.24
+// Each stage has its own clock, from the rotator's stage gates.
 module aq_gain (
-  input  logic        clk,
+  input  logic        clk_e40,
+  input  logic        clk_e41,
+  input  logic        clk_e42,
   input  logic [27:0] value_e39,
   output logic [31:0] result_e42
 );
@@ -33,9 +36,12 @@ module aq_gain (
     .rows_out(product)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e40) begin
     sum_e40 <= product[0];
     carry_e40 <= product[1];
+  end
+
+  always_ff @(posedge clk_e41) begin
     total_e41 <= sum_e40 + carry_e40;
   end
 
@@ -47,7 +53,7 @@ module aq_gain (
   assign tie = total_e41[15:0] == 16'd0;
   assign rounded = {total_e41[45:17], total_e41[16] && !tie};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_e42) begin
     result_e42 <= {{2{rounded[29]}}, rounded};
   end
 

@@ -4,6 +4,8 @@
 // the decode has marked which of the lane's 3 words every bank holds, and the bank registers its read address
 // beside the macro (E3). The data is captured beside the bank (E5), registered again at the lane's edge (E6),
 // rotated into word order (E7) and shifted to the support's first column with zeros outside the tile (E8).
+// The read path's registers are on one clock gate, open from a row pair's request to the edge after its cells
+// leave E8, so that the cells fall back to zeros before the path idles between passes.
 module aq_grid_cache (
   input  logic              clk,
   input  logic              rst,
@@ -60,6 +62,21 @@ module aq_grid_cache (
     );
   end
 
+  // read path gate
+  logic valid_e6;
+  logic valid_e7;
+  logic path_open;
+  logic path_clk;
+
+  assign path_open = pair_valid || (|valid_tag) || valid_e6 || valid_e7 || cells_valid_e8;
+
+  aq_clock_gate path_gate (
+    .clk        (clk),
+    .enable     (path_open),
+    .test_enable(test_enable),
+    .gated_clk  (path_clk)
+  );
+
   // row-pair tags from E3 to E5
   logic [2:0]            valid_tag;
   logic [2:0]            first_tag;
@@ -76,7 +93,7 @@ module aq_grid_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     first_tag <= {first_tag[1:0], pair_first};
     rotation_tag <= {rotation_tag[1:0], pair_lane_rotation};
     lane_ok_tag <= {lane_ok_tag[1:0], pair_lane_ok};
@@ -86,7 +103,6 @@ module aq_grid_cache (
 
   // E6 lane edge
   logic [7:0][127:0] data_e6;
-  logic              valid_e6;
   logic              first_e6;
   logic [1:0]        lane_ok_e6;
   logic [1:0]        offset_e6;
@@ -103,7 +119,7 @@ module aq_grid_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     data_e6 <= data_e5;
     first_e6 <= first_tag[2];
     lane_ok_e6 <= lane_ok_tag[2];
@@ -122,7 +138,6 @@ module aq_grid_cache (
 
   // E7 bank rotation
   logic [1:0][2:0][127:0] words_e7;
-  logic                   valid_e7;
   logic                   first_e7;
 
   // One-hot cell selects with the tile bounds folded in, in two copies that each drive 16 bits
@@ -138,7 +153,7 @@ module aq_grid_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     first_e7 <= first_e6;
     for (int lane = 0; lane < 2; lane++) begin
       for (int word = 0; word < 3; word++) begin
@@ -185,7 +200,7 @@ module aq_grid_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     cells_first_e8 <= first_e7;
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < 8; i++) begin

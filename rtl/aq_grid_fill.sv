@@ -7,6 +7,7 @@
 module aq_grid_fill (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_enable,
 
   input  logic               fill_valid,
   output logic               fill_ready,
@@ -139,6 +140,17 @@ module aq_grid_fill (
   end
 
   // second stage towards the banks
+  // Its word registers are on a clock gate that opens only for a beat in the input register, since
+  // the banks read them only with word_valid.
+  logic word_clk;
+
+  aq_clock_gate word_gate (
+    .clk        (clk),
+    .enable     (input_valid[0]),
+    .test_enable(test_enable),
+    .gated_clk  (word_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= 2'b00;
@@ -147,7 +159,7 @@ module aq_grid_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     word_bank <= input_bank;
     word_address <= input_address;
     word_data <= input_data;

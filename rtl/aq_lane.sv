@@ -3,9 +3,15 @@
 // parts apart, and adds the 8 products of each part over E10 to E12. The row sums of the 4 row
 // pairs of a visibility go into a 40-bit accumulator that the first row pair clears, so the
 // lane's total stands in the accumulator after E16.
+// The products, the adder tree and the accumulator are on one clock gate, which open holds open
+// from the first row pair of a visibility at E8 to its last at E15: the lane idles between
+// passes and while the tables are loaded. The reset markers of the first row pair stay on the
+// free clock.
 module aq_lane (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
+  input  logic         open,
   input  logic         first_e8,
   input  logic [255:0] cells_e8,
   input  logic [127:0] weights_re_e8,
@@ -22,6 +28,14 @@ module aq_lane (
   logic [32:0] sum_im_e9 [8];
   logic [32:0] carry_re_e9 [8];
   logic [32:0] carry_im_e9 [8];
+  logic        lane_clk;
+
+  aq_clock_gate gate (
+    .clk        (clk),
+    .enable     (open),
+    .test_enable(test_enable),
+    .gated_clk  (lane_clk)
+  );
 
   for (genvar column = 0; column < 8; column++) begin : gen_column
     logic [8:0][32:0] rows_re;
@@ -65,7 +79,7 @@ module aq_lane (
       .rows_out(product_im)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lane_clk) begin
       sum_re_e9[column] <= product_re[0];
       sum_im_e9[column] <= product_im[0];
       carry_re_e9[column] <= product_re[1];
@@ -81,7 +95,7 @@ module aq_lane (
   logic signed [34:0] row_re_e12;
   logic signed [34:0] row_im_e12;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
       pair_re_e10[pair] <= sum_re_e9[2*pair] + carry_re_e9[2*pair] + sum_re_e9[2*pair+1] + carry_re_e9[2*pair+1];
       pair_im_e10[pair] <= sum_im_e9[2*pair] + carry_im_e9[2*pair] + sum_im_e9[2*pair+1] + carry_im_e9[2*pair+1];
@@ -128,7 +142,7 @@ module aq_lane (
     assign kept_im[10*part+:10] = total_im_e16[10*part+:10] & {10{!clear_e12[part+4]}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     total_re_e16 <= kept_re + 40'(row_re_e12);
     total_im_e16 <= kept_im + 40'(row_im_e12);
   end

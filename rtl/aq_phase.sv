@@ -3,8 +3,13 @@
 // in carry-save form over E3 and E4, with the rounding constant of rne(p40, 8) among them. E5
 // adds the two rows, fixes the tie and splits the phase. The result waits in a delay line for
 // the rotator.
+// Each stage is on a clock gate of its own, open in the cycle in which the valid marker of a
+// visibility stands at the stage's input (valid_e[k] for the register at E(k+1)): the phase
+// takes a new value once a visibility and facet, every fourth cycle in a batch.
 module aq_phase (
   input  logic        clk,
+  input  logic        test_enable,
+  input  logic [16:1] valid_e,
   input  logic [19:0] u_e1,
   input  logic [19:0] v_e1,
   input  logic [19:0] w_e1,
@@ -21,7 +26,18 @@ module aq_phase (
   (* keep *) logic [2:0][1:0][19:0] coordinate_e2;
   (* keep *) logic [2:0][1:0][31:0] coefficient_e2;
 
-  always_ff @(posedge clk) begin
+  logic [5:2] stage_clk;
+
+  for (genvar k = 2; k <= 5; k++) begin : gen_gate
+    aq_clock_gate gate (
+      .clk        (clk),
+      .enable     (valid_e[k-1]),
+      .test_enable(test_enable),
+      .gated_clk  (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     for (int copy = 0; copy < 2; copy++) begin
       coordinate_e2[0][copy] <= u_e1;
       coordinate_e2[1][copy] <= v_e1;
@@ -62,7 +78,7 @@ module aq_phase (
       .rows_out(product)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
       product_e3[term] <= product;
     end
   end
@@ -79,7 +95,7 @@ module aq_phase (
     .rows_out(dot)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     dot_e4 <= dot;
   end
 
@@ -95,19 +111,20 @@ module aq_phase (
   assign tie = total[7:0] == 8'd0;
   assign turns = {total[39:9], total[8] && !tie};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     quadrant_e5 <= turns[31:30] + 2'(turns[29]);
     residual_e5 <= turns[29:0];
   end
 
-  aq_delay_line #(
+  aq_gated_delay_line #(
     .WIDTH (32),
     .STAGES(12)
   ) delay (
-    .clk     (clk),
-    .rst     (1'b0),
-    .data_in ({quadrant_e5, residual_e5}),
-    .data_out({quadrant_e17, residual_e17})
+    .clk        (clk),
+    .test_enable(test_enable),
+    .stage_valid(valid_e[16:5]),
+    .data_in    ({quadrant_e5, residual_e5}),
+    .data_out   ({quadrant_e17, residual_e17})
   );
 
 endmodule

@@ -2,8 +2,14 @@
 // The lane sum is rounded and saturated to Q4.22, turned by the quadrant in whole quarter turns,
 // and then by the residual angle in 20 CORDIC iterations, one a cycle. The gain correction
 // scales both parts by 1/K and rounds them to Q8.24 at E42.
+// Each stage is on a clock gate of its own, open in the cycle in which the valid marker of a
+// visibility stands at the stage's input (valid_e[k] for the register at E(k+1)): the rotator
+// takes a new value once a visibility and facet, every fourth cycle in a batch, and holds it in
+// between, where the accumulator reads no term.
 module aq_rotator (
   input  logic        clk,
+  input  logic        test_enable,
+  input  logic [41:16] valid_e,
   input  logic [39:0] lane0_re_e16,
   input  logic [39:0] lane0_im_e16,
   input  logic [39:0] lane1_re_e16,
@@ -32,7 +38,18 @@ module aq_rotator (
   logic [37:0] sum_re_e17;
   logic [37:0] sum_im_e17;
 
-  always_ff @(posedge clk) begin
+  logic [42:17] stage_clk;
+
+  for (genvar k = 17; k <= 42; k++) begin : gen_gate
+    aq_clock_gate gate (
+      .clk        (clk),
+      .enable     (valid_e[k-1]),
+      .test_enable(test_enable),
+      .gated_clk  (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[17]) begin
     sum_re_e17 <= lane0_re_e16[37:0] + lane1_re_e16[37:0];
     sum_im_e17 <= lane0_im_e16[37:0] + lane1_im_e16[37:0];
   end
@@ -48,7 +65,7 @@ module aq_rotator (
   logic               negate_y_e18;
   logic [29:0]        residual_e18;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[18]) begin
     input_re_e18 <= to_input(sum_re_e17);
     input_im_e18 <= to_input(sum_im_e17);
     for (int copy = 0; copy < 4; copy++) begin
@@ -78,7 +95,7 @@ module aq_rotator (
   logic [29:0]        angle_e19;
   (* keep *) logic    clockwise_e19 [10];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[19]) begin
     x_e19 <= (28'(source_x) ^ {28{negate_x_e18}}) + 28'(negate_x_e18);
     y_e19 <= (28'(source_y) ^ {28{negate_y_e18}}) + 28'(negate_y_e18);
     angle_e19 <= residual_e18;
@@ -121,7 +138,7 @@ module aq_rotator (
       .ANGLE_IN_WIDTH (IN_WIDTH),
       .ANGLE_OUT_WIDTH(OUT_WIDTH)
     ) stage (
-      .clk          (clk),
+      .clk          (stage_clk[20+k]),
       .x_in         (x[k]),
       .y_in         (y[k]),
       .angle_in     (angle[k][IN_WIDTH-1:0]),
@@ -137,13 +154,17 @@ module aq_rotator (
 
   // gain correction
   aq_gain gain_i (
-    .clk       (clk),
+    .clk_e40   (stage_clk[40]),
+    .clk_e41   (stage_clk[41]),
+    .clk_e42   (stage_clk[42]),
     .value_e39 (x[20]),
     .result_e42(term_i_e42)
   );
 
   aq_gain gain_q (
-    .clk       (clk),
+    .clk_e40   (stage_clk[40]),
+    .clk_e41   (stage_clk[41]),
+    .clk_e42   (stage_clk[42]),
     .value_e39 (y[20]),
     .result_e42(term_q_e42)
   );

@@ -2,8 +2,13 @@
 // In each of the 4 cycles after the kernel capture, every lane picks the V tap of its row in the
 // current row pair, multiplies it by the 8 U taps and rounds the products to Q1.15. Lane L takes
 // row j = 2p + (L xor row_odd), so the weights of row pair p reach the lanes at E8 + p.
+// Every register is on one clock gate, which open holds open from the kernel capture at E4 to the
+// last row pair's weights at E8 + 3: the unit idles between passes and while the tables are
+// loaded.
 module aq_weights (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic         open,
   input  logic         valid_e4,
   input  logic         row_odd_e4,
   input  logic [95:0]  taps_u_e5,
@@ -17,8 +22,16 @@ module aq_weights (
   // row select, one-hot over the 8 V taps
   // It is loaded with the first row of each lane and moves on by two rows every cycle.
   logic [7:0] row_select_e5 [2];
+  logic       weights_clk;
 
-  always_ff @(posedge clk) begin
+  aq_clock_gate gate (
+    .clk        (clk),
+    .enable     (open),
+    .test_enable(test_enable),
+    .gated_clk  (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
     if (valid_e4) begin
       row_select_e5[0] <= row_odd_e4 ? 8'b0000_0010 : 8'b0000_0001;
       row_select_e5[1] <= row_odd_e4 ? 8'b0000_0001 : 8'b0000_0010;
@@ -45,7 +58,7 @@ module aq_weights (
   (* keep *) logic [1:0][7:0][11:0] tap_v_e6;
   (* keep *) logic [95:0] taps_u_e6 [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weights_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int column = 0; column < 8; column++) begin
         tap_v_e6[lane][column] <= tap_v_selected[lane];
@@ -83,7 +96,7 @@ module aq_weights (
         .rows_out(product)
       );
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge weights_clk) begin
         sum_e7[lane][column] <= product[0];
         carry_e7[lane][column] <= product[1];
       end
@@ -109,7 +122,7 @@ module aq_weights (
   (* keep *) logic [1:0][7:0][15:0] weight_re_e8;
   (* keep *) logic [1:0][7:0][15:0] weight_im_e8;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weights_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int column = 0; column < 8; column++) begin
         weight_re_e8[lane][column] <= to_weight(sum_e7[lane][column] + carry_e7[lane][column]);

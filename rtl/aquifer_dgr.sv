@@ -312,6 +312,7 @@ module aquifer_dgr
   aq_grid_fill u_grid_fill (
     .clk               (core_clk),
     .rst               (core_rst),
+    .test_enable       (scan_en),
     .fill_valid        (fill_valid),
     .fill_ready        (fill_ready),
     .fill_last         (fill_last),
