@@ -9,7 +9,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all bench mutants mutant-proof batch-window early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all bench mutants mutant-proof mutant-proof-markers batch-window early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -42,7 +42,7 @@ MUTANT_PROOF_DIR = $(BUILD)/mutant_proof
 MUTANT_PROOF_FILES = $(addprefix rtl/,aq_pkg.sv aq_sync2.sv aq_clock_gate.sv aq_regs.sv) \
   tb/models/ICGx1_ASAP7_75t_R.sv tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
 
-mutant-proof: tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
+mutant-proof: mutant-proof-markers tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
 	rm -rf $(MUTANT_PROOF_DIR)
 	mkdir -p $(MUTANT_PROOF_DIR)
 	cp $(MUTANT_PROOF_FILES) $(MUTANT_PROOF_DIR)/
@@ -50,6 +50,33 @@ mutant-proof: tests/own/regs_address_shadow.sv tests/own/regs_address_shadow.sby
 	  && grep -q 'DONE (PASS, rc=0)' proof.log
 	cd $(MUTANT_PROOF_DIR) && { sby -f regs_address_shadow.sby loose > loose.log 2>&1 || true; } && tail -n 3 loose.log \
 	  && grep -q 'DONE (FAIL, rc=0)' loose.log
+
+# A control mutant of the marker delay line (aq_delay_line.sv:22) drops the reset of stage 22,
+# which then loads stage 21 in reset. Proof by induction that after a pin reset of legal length
+# (and of 2 edges, as margin for the synchronizer) neither the line's outputs nor the index data
+# on the gates that its taps open tell it apart, with a cover that a visibility gets through. The
+# same checks must fail after a reset of one edge and with one gate held shut. The mutant is made
+# from the RTL here, and exactly the module name and the reset line may change.
+MARKER_PROOF_DIR = $(BUILD)/mutant_proof_markers
+MARKER_PROOF_FILES = $(addprefix rtl/,aq_sync2.sv aq_reset_sync.sv aq_delay_line.sv aq_clock_gate.sv aq_gated_delay_line.sv) \
+  tb/models/ICGx1_ASAP7_75t_R.sv tests/own/marker_delay_reset.sv tests/own/marker_delay_reset.sby
+MARKER_PROOF_RUN = cd $(MARKER_PROOF_DIR) && { sby -f marker_delay_reset.sby $(1) > $(1).log 2>&1 || true; } \
+  && tail -n 2 $(1).log && grep -q 'DONE ($(2), rc=0)' $(1).log
+
+mutant-proof-markers: $(MARKER_PROOF_FILES)
+	rm -rf $(MARKER_PROOF_DIR)
+	mkdir -p $(MARKER_PROOF_DIR)
+	cp $(MARKER_PROOF_FILES) $(MARKER_PROOF_DIR)/
+	sed -e 's/^module aq_delay_line #/module aq_delay_line_mutant #/' \
+	  -e "s/^\( *\)stage\[index\] <= '0;/\1if (index != 22) stage[index] <= '0;/" \
+	  rtl/aq_delay_line.sv > $(MARKER_PROOF_DIR)/aq_delay_line_mutant.sv
+	test "$$(diff rtl/aq_delay_line.sv $(MARKER_PROOF_DIR)/aq_delay_line_mutant.sv | grep -c '^>')" = 2
+	grep -q "^ *if (index != 22) stage\[index\] <= '0;$$" $(MARKER_PROOF_DIR)/aq_delay_line_mutant.sv
+	$(call MARKER_PROOF_RUN,proof,PASS)
+	$(call MARKER_PROOF_RUN,margin,PASS)
+	$(call MARKER_PROOF_RUN,reach,PASS)
+	$(call MARKER_PROOF_RUN,short,FAIL) && grep -q 'failed assertion .*outputs_equal' short.log
+	$(call MARKER_PROOF_RUN,shut,FAIL) && grep -q 'failed assertion .*held_equal' shut.log
 
 # Window of the workload's two batches for the power check. The bench is built as sign-off builds
 # it, with a monitor bound to its top, and runs from the project root like the power check's run.
@@ -86,8 +113,8 @@ model-test:
 
 # Continuous integration: unit tests, bench, mutants and coverage, the flow through detailed
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
-# check, the final netlist against the RTL, and the proof for the surviving mutant of the register
-# port
+# check, the final netlist against the RTL, and the proofs for the surviving mutants of the
+# register port and the marker delay line
 ci: model-test bench mutants mutant-proof route gds early layout_check final-equiv
 
 # The whole level and the whole sign-off run. Own checks and the read-back of the hand-off views
@@ -107,4 +134,4 @@ signoff-record:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
 	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
-	  $(BUILD)/mutant_proof $(BUILD)/batch_window
+	  $(BUILD)/mutant_proof $(BUILD)/mutant_proof_markers $(BUILD)/batch_window

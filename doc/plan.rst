@@ -552,8 +552,11 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles. Two cycles cover
-the synchronizer, and the synchronized reset is then asserted for at least one
-edge, which clears every valid bit and pointer.
+the synchronizer, and the synchronized reset is then asserted for at least two
+edges. The first clears every valid bit and pointer. The second is needed by
+the marker delay line, whose stages pass their inputs on in reset too, so that
+a marker that one stage takes in the first reset edge is cleared by the second
+(``make mutant-proof`` proves this for the line's reset).
 
 ``cfg_rst_n`` must be low for at least 6 ``cfg_clk`` cycles, with ``core_clk``
 running. Up to 3 cycles pass before the ``cfg_clk`` side is in reset and its
