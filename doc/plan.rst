@@ -698,6 +698,12 @@ three leaves of the west port registers 30 ps late. After the gates are
 hung, every leaf buffer that arrives more than 10 ps after the leaves' mean
 moves to an earlier branch nearby.
 
+The unit clock gates divide the tree into gating domains, each named by the
+gates above it. The SRAM gates are hung only in the free domain, above every
+unit gate, because no unit's enable covers every access of an SRAM. A late
+leaf moves only to a branch below the same gates, and the stage fails if any
+register or SRAM ends below other gates than it started under.
+
 The port budgets count from the mean clock arrival at the port registers, so
 those registers must stay within 5% of the period (35.45 ps) of that mean at
 every corner and mode. ``cfg_clk`` has a tree of its own, 3 buffers deep,
