@@ -417,6 +417,9 @@ foreach item $detached {
 lappend stage_notes [format "SRAM clocks at SS %+.1f to %+.1f ps from the registers' mean (target %+.1f)" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {-double($::env(SRAM_CLOCK_ADVANCE))}]]
 
+# Scan chains in clock-leaf order, so that a hop joins flops whose clocks arrive together
+source $flow_dir/scan_reorder.tcl
+
 # Setup at SS, then hold at both corners
 # The functional constraints hold scan_en at 0, which hides its tree from repair, and the
 # clock gates' test enables then break the slew limit; the case is lifted for this repair.
