@@ -68,7 +68,7 @@ place: $(RESULTS_DIR)/5_place.odb $(LOG_DIR)/5_place_report.log $(RESULTS_DIR)/$
 export CTS_ARGS ?= -max_skew 20
 CORNER_INPUTS = flow/read_corners.tcl flow/clock_latency.tcl flow/stage_report.tcl
 
-$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl $(CORNER_INPUTS) $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl flow/scan_reorder.tcl $(CORNER_INPUTS) $(LAYOUT_INPUTS)
 	$(TIMED) $(LOG_DIR)/6_cts.time $(PNR) -log $(LOG_DIR)/6_cts.log flow/cts.tcl > /dev/null
 
 cts: $(RESULTS_DIR)/6_cts.odb
