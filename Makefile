@@ -9,7 +9,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all bench mutants mutant-proof mutant-proof-markers batch-window early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all leakage bench mutants mutant-proof mutant-proof-markers batch-window early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -102,6 +102,12 @@ batch-window: $(BATCH_WINDOW_DIR)/obj/bench
 	$(BATCH_WINDOW_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.709 > $(BATCH_WINDOW_DIR)/run.log 2>&1 || true
 	grep '^BATCH' $(BATCH_WINDOW_DIR)/run.log || true
 	python3 scripts/batch_window.py $(BATCH_WINDOW_DIR)/run.log $(BATCH_WINDOW_CONFIG) --same-as $(SIGNOFF_CONFIG)
+
+# Leakage of the routed netlist at SS, which the power check (at TT) does not give
+leakage: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v flow/leakage.tcl
+	LEAKAGE_NETLIST=$< openroad -no_splash -exit flow/leakage.tcl > $(RESULTS_DIR)/leakage.log 2>&1 \
+	  || { tail -n 20 $(RESULTS_DIR)/leakage.log; exit 1; }
+	grep '^leakage at SS' $(RESULTS_DIR)/leakage.log
 
 # Constraints and taps on the placed design
 early: $(BUILD)/layout/5_place.odb
