@@ -9,7 +9,9 @@ second reading of the plan, R14 from the four-state reset simulation
 (``make reset-x``) on the synthesized netlist, R15 from the sign-off rtl
 check, and R16 to R22 from the review of the table read-back of release 1.2
 (Interface, "Table read-back"), made by a reader who had no part in the
-change, with each case worked through in simulation of the changed RTL.
+change, with each case worked through in simulation of the changed RTL. Rows
+R23 to R27 come from the review of the plan for the clock gating of release
+1.3 (runs/power.rst).
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +240,72 @@ change, with each case worked through in simulation of the changed RTL.
      - Interface, "Where requests meet": both orders given.
      - Bench run ``tables``: a read directly after an accepted ``START`` is
        refused, and a read directly before one is performed.
+   * - R23
+     - Clock gates shut too early
+     - high
+     - Three cases. A valid bit on a gate opened by its input valid alone
+       keeps its 1 when the input falls, so one visibility is seen twice. A
+       register with a synchronous reset below a gate whose enable lacks the
+       reset is never reset while the unit idles. The kernel tables' write
+       registers below an idle gate of the datapath lose the table writes
+       that come while no batch runs.
+     - No valid bit, reset register or table register is gated. The marker
+       line, the accumulator's markers, the lanes' first-row markers and the
+       idle enables stay on the free clock, and each gate covers data
+       registers that are read only where their marker is valid. The idle
+       gates open one stage ahead of a visibility and close after its last
+       stage, and the tables keep their own gates.
+     - Locked bench on the RTL (16 runs, core, register-port and both
+       resets among them, the table run with all 2,048 parts written and
+       read back), gate simulation on both netlists from three random starts
+       and from all ones, and the rtl and equiv checks (sign-off run of
+       release 1.3). ``make mutant-proof`` shows that index stage 1 held
+       shut fails its check.
+   * - R24
+     - A power goal with no budget
+     - medium
+     - A 10% goal looked for where the clock is already gated (the SRAMs,
+       the kernel taps, the grid banks) finds under 1 mW, and the idle
+       quarter of the workload alone gives too little.
+     - runs/power.rst budgets the goal by unit from the instance table of
+       the folded sources, with each unit's share of cycles that take a new
+       value, before the gates were laid out, and compares every layout with
+       it, in the whole run and in the batches' window.
+     - runs/power.rst (budget against the power check of each layout).
+   * - R25
+     - The clock-tree stage is blind below a clock gate
+     - high
+     - The stage followed buffers and inverters only, so it left the
+       registers below a unit gate out of its leaves and could have hung an
+       SRAM gate or moved a leaf into another gating domain, where it is
+       clocked only while that unit is enabled.
+     - The stage traces through gates and gives every tree net its gating
+       domain. SRAM gates hang only in the free domain, a late leaf moves
+       only below its own gates, and the stage fails if any clock pin ends
+       under other gates than it started.
+     - The stage's own domain check, seen to fail on a leaf, an SRAM gate
+       and a register moved across domains (runs/clock_tree.rst), and the
+       rtl check on the routed netlist.
+   * - R26
+     - The route gates read a list of open items that no longer exists
+     - medium
+     - With the list moved to tb/pending, the layout gates still named
+       signoff/pending and read a missing list as empty, so a miss that the
+       list allows would stop the flow, and nothing would say why.
+     - ``PENDING_FILE`` names tb/pending. The route stage depends on the
+       list, so make stops when it is missing, and the gate stops too when
+       it reads a missing list.
+     - ``make route PENDING_FILE=signoff/pending`` stops ("No rule to make
+       target"); CI's route gates read tb/pending.
+   * - R27
+     - Surviving mutants listed where sign-off fails them
+     - medium
+     - A survivor put in the pending list fails sign-off, because the
+       mutants check passes on its score and a pending row under which
+       nothing fails is an error.
+     - Survivors are recorded in runs/ and here with their reason, and each
+       has a proof: the marker line's stage 22 without reset
+       (``marker_delay_reset.sby``) and the register port's address load
+       (``regs_address_shadow.sby``).
+     - ``make mutant-proof`` (both proofs pass, and each has a variant that
+       must fail and does); the mutants check in sign-off.
