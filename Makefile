@@ -119,9 +119,9 @@ model-test:
 
 # Continuous integration: unit tests, bench, mutants and coverage, the flow through detailed
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
-# check, the final netlist against the RTL, and the proofs for the surviving mutants of the
-# register port and the marker delay line
-ci: model-test bench mutants mutant-proof route gds early layout_check final-equiv
+# check, the final netlist against the RTL, the proofs for the surviving mutants of the
+# register port and the marker delay line, and the batches' window of the power configuration
+ci: model-test bench mutants mutant-proof batch-window route gds early layout_check final-equiv
 
 # The whole level and the whole sign-off run. Own checks and the read-back of the hand-off views
 # run first and their result is kept, so that the sign-off run goes ahead and make still fails on

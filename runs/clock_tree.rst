@@ -117,3 +117,99 @@ Hold cells still number about 6,000. Half pad scan inputs, where a chain
 joins flops on leaves that arrive a few picoseconds apart, and the margin of
 10 ps plus the 8 ps hold uncertainty applies to every such hop. Ordering the
 chains by leaf net was not tried.
+
+Release 1.3: clock gates and scan order
+---------------------------------------
+
+Release 1.3 puts 87 unit clock gates into the core_clk tree (runs/power.rst),
+over 11,645 of the 17,232 registers. The stage above saw none
+of them: it walked the tree through buffers and inverters only and did not
+count a buffer that drives a gate as a leaf. Its SRAM hang and its late-leaf
+moves then ignored every register below a unit gate, and a naive fix could
+have hung an SRAM gate, or moved a leaf, below a gate that it was not under,
+where it is clocked only while that unit is enabled.
+
+The stage now traces through clock gates (the Liberty clock pin of each
+``is_clock_gate`` cell) and gives every tree net its gating domain, the chain
+of gates above it. SRAM gates hang only in the free domain, a late leaf moves
+only to a branch net of its own domain, and the stage records the domain of
+every clock pin before the tree and fails if any pin ends under other gates,
+once after the tree builder and once at the end. Each check was seen to fail
+on a scratch copy of the stage: a free leaf and an SRAM gate moved onto a
+lane's net (29 pins reported), a register moved after the tree (1 pin), and
+an SRAM gate put below a lane's gate before the tree.
+
+The tree builder balances the gated branches well. In the clock-tree stage
+of layout G3 (the code of commit 4a25c84, ``LAYOUT_THREADS=8``, SS, placement
+parasitics), after the moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - registers
+     - mean against all (ps)
+     - skew (ps)
+   * - all core_clk registers
+     - 17,232
+     - 426.5
+     - 34.3
+   * - free
+     - 2,288
+     - +4.8
+     - 34.3
+   * - rotator, 26 stage gates
+     - 2,317
+     - -0.5
+     - 16.5
+   * - grid read path
+     - 2,530
+     - -2.5
+     - 9.9
+   * - grid bank entries
+     - 2,176
+     - -0.2
+     - 14.1
+   * - weights
+     - 1,680
+     - -1.3
+     - 9.9
+   * - lane 0 / lane 1
+     - 1,602 each
+     - -1.9 / -1.4
+     - 8.4 / 6.6
+   * - phase, 16 stage gates
+     - 1,168
+     - -0.9 to +0.1
+     - 10.4 to 11.9
+   * - index delay, 38 stage gates
+     - 342
+     - +8.7
+     - 20.4
+   * - register port staging
+     - 256
+     - +6.6
+     - 21.4
+
+The spread is in the free domain and in the small gated domains. The stage
+left 37 late leaves where they were, because no branch net of their own
+domain was nearer (13 free, 16 of the index delay, 6 of the register port's
+staging, 2 of the rotator); moving a small domain's gate within its parent domain would reach
+them and is not done. The SRAM clocks lie -21.7 to +15.9 ps from the
+registers' mean against a target of -20 ps. In the route-stage report the
+registers span 370.2 to 412.1 ps at SS (skew 41.9 ps, against 29.7 ps for
+the folded sources on the stage of release 1.1).
+
+Most hold cells padded scan hops between flops on different leaves, and
+with the gates far more hops crossed domains: G2 carried 12,365 hold cells.
+``flow/scan_reorder.tcl``, sourced in this stage after the tree and the
+moves and before repair, keeps each chain's flops, ports, synchronizer first
+stages and last flop and walks the leaf groups by place, so that a hop joins
+flops on one leaf net. On G3 the hops between leaf nets fell from 9,482 to
+1,541, the summed arrival difference over all hops from 31.5 to 7.4 ns, and
+the hop wire from 58.5 to 32.5 mm. The stage's hold repair added 3,916 cells
+where G2's added 6,859, and the routed layout has 6,932 hold cells. The
+script stops on a changed membership, length or end of a chain or an
+unconnected scan input, as seen on four broken copies. On the folded
+sources without gates the same reorder took the routed hold cells from
+6,109 to 3,700 (a trial at ``LAYOUT_THREADS=4``, not committed as a layout).
