@@ -594,6 +594,29 @@ test enable on ``scan_en``. Every SRAM's clock is gated in cycles that do not
 access it, as are register banks that load rarely (fill buffer words, staging
 and parameter registers).
 
+From release 1.3 the datapath's registers are gated where they idle
+(runs/power.rst). The phase, the rotator with its gain stages, the index
+delay and the accumulator's buffer word and sum take a new value once per
+visibility and facet, every fourth cycle in a pass. Each of their stages has
+a gate of its own, opened by the valid marker at the stage's input (the
+register at E(k+1) is clocked when ``valid_e[k]`` is set), so a stage holds
+its value between visibilities, where nothing reads it. The weights, the two
+lanes and the grid cache's read path work in every cycle of a pass and have
+one idle gate each. The weights open while a visibility stands at E4 to E10
+and the lanes while one stands at E8 to E15, both from a register that looks
+one stage ahead along the marker line, and the read path opens from a row
+pair's request until its cells have fallen back to zero after E8. The fill
+port's word stage opens only for a beat in its input register.
+
+A gate must be open in every cycle in which a register below it takes a value
+that is read. Three rules follow, and the RTL keeps to them. No valid bit is
+gated: the marker line (E2 to E39), the accumulator's markers and the lanes'
+first-row markers stay on the free clock, since a valid bit on a gate opened
+by its input alone would keep a 1. No register with a synchronous reset is
+gated. The kernel tables keep their own write and capture gates, and no unit
+gate covers them, so table writes land while the datapath idles. Latency and
+throughput are unchanged cycle for cycle.
+
 Floorplan
 ---------
 
@@ -608,8 +631,10 @@ commit 692b979 declares the two-dimensional register arrays packed, because
 the sign-off rtl check paired the accumulator's bank selects crosswise
 (runs/rtl_check.rst, review row R15). It changes no function, and the RTL
 then synthesizes to 76,892 cells with the same 17,309 registers (release 1.1
-run). The table read-back of release 1.2 is a patch on a copy of this RTL,
-not a change of it (Register port above). Scan flops, taps, the clock
+run). The table read-back of release 1.2 was made as a patch on a copy of
+this RTL (Register port above), and release 1.3 folds it into the sources and
+adds the clock gates of Clocking above, a change after freeze whose reason is
+the power report (runs/power.rst). Neither changes a port or the outline. Scan flops, taps, the clock
 trees and repair add about 9% of that on the way to the routed layout, and
 utilization counts them, so the outline is sized for the routed area of the
 frozen RTL's first layout (32,678 um2, on a trial outline of 257.58 x 193.32

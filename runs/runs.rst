@@ -374,3 +374,53 @@ record, named in the last column.
      - 0
      - 32,494
      - release.rst
+   * - folded sources of release 1.2, flow of release 1.1 (baseline of 1.3)
+     - 1ece0f1
+     - detailed route
+     - +20.6
+     - 0
+     - +20.2 / +7.1
+     - 0
+     - 0
+     - 32,646 (61.9%)
+     - power.rst
+   * - G1: per-stage and idle clock gates, clock-tree stage of 1.1 (working tree)
+     - after 1ece0f1
+     - detailed route
+     - +26.5
+     - 0
+     - +14.1 / +8.7
+     - 0
+     - 0
+     - 32,789 (62.2%)
+     - power.rst
+   * - G2: G1 with read path and fill gates, clock-tree stage through gates (working tree)
+     - after 1ece0f1
+     - detailed route
+     - +4.7
+     - 0
+     - +18.4 / +8.2
+     - 0
+     - 0
+     - 32,805 (62.2%)
+     - power.rst
+   * - G3: G2 with scan chains reordered by clock leaf
+     - 4a25c84
+     - detailed route
+     - +9.3
+     - 0
+     - +15.5 / +5.5
+     - 0
+     - 0
+     - 32,552 (61.7%)
+     - power.rst
+   * - same, sign-off power and slack (own output folders)
+     - 4a25c84
+     - sign-off
+     - +13.9
+     - 0
+     - +27.8 / +9.8
+     -
+     -
+     -
+     - power.rst
