@@ -213,3 +213,42 @@ script stops on a changed membership, length or end of a chain or an
 unconnected scan input, as seen on four broken copies. On the folded
 sources without gates the same reorder took the routed hold cells from
 6,109 to 3,700 (a trial at ``LAYOUT_THREADS=4``, not committed as a layout).
+
+Hold cells by the pin that each chain of hold cells drives, in the routed
+netlists (the folded sources on the flow of release 1.1 at commit 1ece0f1,
+and the release layout of 1.3; counted from the final netlists by following
+each hold cell's output through further hold cells to the first other pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold cells driving
+     - folded sources, flow of 1.1
+     - release 1.3
+   * - scan inputs
+     - 3,133
+     - 1,404
+   * - SRAM write data
+     - 1,731
+     - 1,753
+   * - SRAM address and control
+     - 98
+     - 97
+   * - D pins
+     - 882
+     - 3,450
+   * - other cells
+     - 265
+     - 228
+   * - total
+     - 6,109
+     - 6,932
+
+The reorder took 1,729 cells off the scan inputs, but the D pins gained
+2,568, so the total is 823 cells above that of the ungated layout. Most of
+the new ones sit on the grid read path's word register at E6 (1,181, against
+51 before), which the read-path gate clocks while its source at E5 beside the
+banks stays on the free clock, and on the
+fill port's word and input registers (927, against 426) and the phase and
+rotator stages (624, against 112), whose neighbouring stages now hang below
+different gates. These paths were not examined one by one.
