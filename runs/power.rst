@@ -71,6 +71,13 @@ hold at FF (route-stage report) and draws 102.06 mW.
      - 102.06
      - 113.84
 
+Before any power change the folded sources passed the locked bench (16 of
+16 runs), mutants (30 of 30, and 18 of 20 in control logic with the two
+survivors of release 1.2), coverage (100% of lines, 99.56% of branches) and
+the equiv and rtl checks on this layout (rtl with 9 of 53,974 compare points
+left to 20,000 random cycles), each from ``signoff run --only`` with its own
+output folder on the RTL of commit 1ece0f1.
+
 The idle rest of the run draws 60.0 mW. Leakage is 2.08 mW at TT, 1.93 of it
 in the SRAMs' Liberty, and 0.90 mW in the cells at SS (``make leakage``; the
 SRAMs have one corner only), so a change of threshold voltage buys little.
@@ -302,6 +309,14 @@ instead of 58.5 mm. The stage's hold repair added 3,916 cells instead of
 baseline. Power rose by 0.7 mW from G2 with the changed repair, and sign-off
 slack is +13.9 ps at SS in func mode and +9.8 ps of hold at FF (sign-off
 ``slack`` check, 36 of 36 items).
+
+Every gate's enable meets setup at SS against the gate's own, earlier clock
+in G3 (sign-off slack check, functional mode): the worst is the grid read
+path's gate at +105.4 ps, whose enable is an OR of ``pair_valid`` and the
+path's valid flops, and the worst hold is +130.0 ps on an index delay gate.
+The per-stage gates take their enable straight from a marker flop, and the
+idle gates of the weights and lanes from a register computed one cycle
+ahead, so no gate had to be cloned.
 
 Result
 ------
