@@ -74,6 +74,34 @@ What changes for the parent, as measured in the release 1.2 run (``runs/release.
   ``u_regs.fetch_step[2:0]`` follow ``u_regs.ack_level``. Chain 16 inverts
   as before.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with clock gates where the datapath idles
+(runs/power.rst), laid out anew from the RTL rather than as an ECO. ``make
+handoff`` writes its views to ``build/handoff`` under the names above, and a
+parent that takes release 1.3 takes all nine files from there. What changes
+for the parent, as measured in the release 1.3 run (``runs/release.rst``):
+
+- Function, registers (``ID`` still reads ``0xA9D0_0202``), latency,
+  throughput, ports, pins and outline: unchanged. The abstract is
+  ``lef/aquifer_dgr.lef``, the same file byte for byte as that of releases
+  1.1 and 1.2 without its first comment line, and sign-off fails if the
+  built one differs.
+- Power: 86.7 mW per tile at TT on the workload run, 15% less than release
+  1.2 (Power below).
+- Timing views: new files, which a parent must time again. Against release
+  1.2's views, compared by the first entry of every table, the input setup
+  and hold figures at SS moved by -210 to +97 ps (``cfg_req`` needs 210 ps
+  less setup, ``fill_data[204]`` 97 ps more hold), the clock-to-output
+  figures by -14 to +17 ps and the minimum period of ``cfg_clk`` by -93 ps;
+  at FF by at most 96 ps. All stay within the port budgets below, which
+  sign-off checks.
+- Netlist, GDS and SPEF: new files from the new layout.
+- Scan: the same 18 chains and ports, of 1,013 or 1,014 ``core_clk`` flops
+  and 84 ``cfg_clk`` flops, but each chain's flops and order follow the new
+  placement and its clock leaves (Scan below).
+
 The abstract starts as the router's bloated abstract, which blocks every
 layer over the whole block. We then cut the 40 x 40 um keep-out out of the
 obstructions on M1 to M4 and on the implant layers, and clip them to the
