@@ -140,7 +140,14 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff-check`` runs the parts below one after another and fails if
-any of them fails. The results are from the release 1.1 run (commit d172c42).
+any of them fails. The results in the table are from the release 1.1 run
+(commit d172c42). In the release 1.3 run (commit 1d05c6f) every part passed
+again: 511 signal pins equal to the DEF's and the keep-out free of the
+block's 1,471,023 routed shapes on M1 to M4; 87,512 instances in the
+netlist; the 42 timing figures at each corner within 0.73 ps (``fill_ready``
+clock-to-output at SS); 96,969 nets in each SPEF with every loaded driver
+annotated; and both constraint files read cleanly, the functional one giving
+9.8 ps of setup slack with the SS parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -287,18 +294,25 @@ block must allow for the insertion and skew below.
 .. list-table::
    :header-rows: 1
 
-   * - clock (release 1.1 run, commit d172c42)
+   * - clock (release 1.3 run, commit 1d05c6f)
      - SS
      - FF
-   * - ``core_clk`` insertion at the registers
-     - 352.9 to 388.1 ps, skew 35.1 ps
-     - 188.9 to 211.5 ps, skew 22.6 ps
+   * - ``core_clk`` insertion at the registers (``make clock-tree``)
+     - 378.7 to 423.7 ps, skew 44.9 ps
+     - not reported by this run
    * - ``core_clk`` port registers, mean and largest distance from it
-     - 364.9 ps, 14.4 ps
-     - 203.1 ps, 9.3 ps
+       (sign-off clocks check)
+     - 387.9 ps, 28.4 ps
+     - 216.3 ps, 10.2 ps
    * - ``cfg_clk`` insertion at the registers
-     - 155.2 to 158.7 ps, skew 3.6 ps
-     - 79.6 to 81.6 ps, skew 2.0 ps
+     - 193.5 to 198.9 ps, skew 5.4 ps
+     - mean 104.1 ps
+
+In release 1.1 (commit d172c42) ``core_clk`` reached the registers at 352.9
+to 388.1 ps at SS (skew 35.1 ps) and its port registers lay within 14.4 ps of
+their mean of 364.9 ps. The clock gates of release 1.3 add their delay to the
+gated branches, which the tree builder balances against the rest, so the
+insertion rose by about 25 ps.
 
 The south edge has no pins. The 40 x 40 um keep-out at the southwest corner
 holds no cells, pins, or routing of the block below M5, and the abstract
@@ -311,10 +325,10 @@ Power
 
 Supplies are ``VDD`` and ``VSS`` on the M8 (horizontal) and M9 (vertical)
 straps, which are the block's power pins. The figures below are from the
-release 1.1 run (commit d172c42), at TT with the activity of the sustained workload
-run. The SRAM figures rest on the kit's abstract models (typical view only)
-and the block requirements' per-macro power, so every total that includes
-them is an estimate.
+release 1.3 run (commit 1d05c6f), at TT with the activity of the sustained
+workload run. The SRAM figures rest on the kit's abstract models (typical
+view only) and the block requirements' per-macro power, so every total that
+includes them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -323,17 +337,26 @@ them is an estimate.
      - one tile
      - 32 tiles
    * - total power at TT, workload (estimate)
-     - 102.5 mW
-     - 3.28 W
+     - 86.7 mW
+     - 2.77 W
    * - of it leakage at TT
-     - 2.1 mW
+     - 2.0 mW
      - 66 mW
+   * - leakage of the cells at SS (``make leakage``)
+     - 0.78 mW
+     - 25 mW
    * - static IR drop, ``VDD``
-     - 0.80% (5.6 mV)
+     - 0.89% (6.2 mV)
      -
    * - static IR drop, ``VSS``
-     - 0.92% (6.4 mV)
+     - 0.65% (4.5 mV)
      -
+
+Release 1.2 drew 102.6 mW (3.28 W for 32 tiles). Power now depends more on
+what the block does: with the datapath's clocks gated, the tile draws about
+31 mW of its own (with the SRAM figures) while no pass runs and about
+102 mW while the batches run (runs/power.rst), so a parent that budgets
+power by phase can use the two.
 
 The IR drop is the block's own, fed at its M9 pins, and the parent's drop
 to those pins adds to it. The block requirements allow 3% per rail in all.
@@ -367,15 +390,16 @@ show it as follows:
 Scan
 ----
 
-There are 18 chains. Chains 0 to 16 hold the 17,225 ``core_clk`` flops,
+There are 18 chains. Chains 0 to 16 hold the 17,232 ``core_clk`` flops,
 1,013 or 1,014 each, and chain 17 holds the 84 ``cfg_clk`` flops. No chain
-mixes the clocks, so there are no lockup latches. Chains 0 to 3, 5 to 7,
-9 to 11 and 13 to 15 invert from ``scan_in`` to ``scan_out``, because the scan
-flop has only an inverted output; the others do not. In shift mode
-``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` also enables
-every clock gate, and it must be 0 in functional mode. The scan flush of
-every chain passes on the placed and final netlists (release 1.1 run,
-commit d172c42).
+mixes the clocks, so there are no lockup latches. Inside each chain the flops
+follow their clock leaves, so that a hop joins flops whose clocks arrive
+together. Chains 0, 2, 5, 8, 11 and 14 invert from ``scan_in`` to
+``scan_out``, because the scan flop has only an inverted output; the others
+do not. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+``scan_en`` also enables every clock gate, and it must be 0 in functional
+mode. The scan flush of every chain passes on the placed and final netlists
+(release 1.3 run, commit 1d05c6f).
 
 Function at the ports
 ---------------------
@@ -383,7 +407,7 @@ Function at the ports
 A visibility's prediction leaves on ``pred_data`` at a fixed latency of 44
 cycles after the batch buffer read of its last-facet pass (output at E0 +
 45). The block takes one visibility per facet every 4 cycles, measured at
-4.0 cycles by the sustained workload run (release 1.1 run, commit d172c42).
+4.0 cycles by the sustained workload run (release 1.3 run, commit 1d05c6f).
 
 The block does not check the following rules, which the host and the
 memory fabric must keep (interface document, Ports and Table words):

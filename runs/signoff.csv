@@ -1,20 +1,20 @@
 name,figure,value
 aquifer_dgr,bench_cycles_per_visibility_facet,4
 aquifer_dgr,bench_row_lanes,2
-aquifer_dgr,cell_area_um2,14016.4
+aquifer_dgr,cell_area_um2,14013.2
 aquifer_dgr,core_area_um2,54343.8
 aquifer_dgr,die_area_um2,54343.8
-aquifer_dgr,excepted_endpoints,1396
+aquifer_dgr,excepted_endpoints,1496
 aquifer_dgr,exceptions,8
-aquifer_dgr,hold_slack_ns,0.009615
+aquifer_dgr,hold_slack_ns,0.009787
 aquifer_dgr,lane_cycles_per_visibility_facet,8
 aquifer_dgr,max_delays_ns,0.709
 aquifer_dgr,period_ns,0.709
-aquifer_dgr,power_mw,102.458
-aquifer_dgr,setup_slack_ns,0.038977
-aquifer_dgr,synth_cells,76892
-aquifer_dgr,timed_endpoints,72556
-aquifer_dgr,wire_length_um,633663
+aquifer_dgr,power_mw,86.7025
+aquifer_dgr,setup_slack_ns,0.013862
+aquifer_dgr,synth_cells,76183
+aquifer_dgr,timed_endpoints,72758
+aquifer_dgr,wire_length_um,637973
 aquifer_dgr_eco,bench_cycles_per_visibility_facet,4
 aquifer_dgr_eco,bench_row_lanes,2
 aquifer_dgr_eco,cell_area_um2,14083.6
