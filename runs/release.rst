@@ -8,6 +8,80 @@ hand-off views, runs the own checks and the read-back of the views, and then
 the whole sign-off run. The figures that it recorded are in
 ``runs/signoff.csv``.
 
+Release 1.3
+-----------
+
+Release 1.3 is the clock gating of ``runs/power.rst`` on the folded sources
+of release 1.2, built from the RTL with the configuration
+``signoff/aquifer_dgr.toml``. ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit 1d05c6f with an empty ``build/`` and the locked limits
+beside it took 92 minutes (``LAYOUT_THREADS=8``, ``SIGNOFF_CORES=4``). Its
+routed DEF is byte for byte that of layout G3 in the power record. The own
+checks passed (scan flush of all 18 chains on the placed and final netlists,
+four-state reset, design metrics, register fanout, clock tree report), and
+so did the read-back of the hand-off views. Sign-off gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=76183 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14013 wire_length_um=6.3797e+05 power_mw=86.703 period_ns=0.709 setup_slack_ns=0.013862 hold_slack_ns=0.009787 timed_endpoints=72758 exceptions=8 excepted_endpoints=1496 max_delays_ns=0.709 lane_cycles_per_visibility_facet=8
+
+Summary lines of the report:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  structure    6 of 6 items passed, 95 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  crossings    5 of 5 items passed, 241 s
+   PASS  lvs          7 of 7 items passed, 448 s
+   PASS  macros       15 of 15 items passed, 762 s
+   PASS  equiv        6 of 6 items passed, 963 s
+   PASS  parasitics   3 of 3 items passed, 1458 s
+   PASS  electrical   13 of 13 items passed, 1458 s
+   PASS  slack        36 of 36 items passed, 1464 s
+   PASS  corners      11 of 11 items passed, 1465 s
+   PASS  bench        16 of 16 items passed, 1857 s
+   PASS  routing      6 of 6 items passed, 2059 s
+   PASS  power        4 of 4 items passed, 2238 s
+   PASS  coverage     3 of 3 items passed, 2526 s
+   PASS  ir           2 of 2 items passed, 2542 s
+   PASS  rtl          7 of 7 items passed, 2689 s
+   PASS  exceptions   3 of 3 items passed, 3400 s
+   PASS  constrained  19 of 19 items passed, 3401 s
+   PASS  clocks       16 of 16 items passed, 3401 s
+   PASS  sdc          21 of 21 items passed, 3402 s
+   PASS  gatesim      24 of 24 items passed, 3448 s
+   PASS  drc          3 of 3 items passed, 4361 s
+   PASS  mutants      2 of 2 items passed, 4437 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+Notes worth keeping: the rtl check rests 15 of 53,962 compare points on
+20,000 random cycles (lane adder bits); the mutants check reports survivors
+96 (``aq_delay_line.sv:24``, the marker line's stage 22 without reset) and
+98 (``aq_regs.sv:169``), both proved not to show by ``make mutant-proof``;
+the DRC deck ran on 114 of the die's 567 windows; port skew at SS is 28.4 ps
+against 35.45 ps (``u_grid_fill.input_data[169]``). The recorded figures
+replaced release 1.1's rows of ``aquifer_dgr`` in ``runs/signoff.csv``; the
+rows of ``aquifer_dgr_eco`` stay as release 1.2 recorded them.
+
+Then ``signoff run signoff/aquifer_dgr.toml --release -j 4 --out
+build/signoff-release`` on the same clone and build, with the recorded
+figures in place, took 73 minutes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aquifer_dgr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.3 is signed off at commit 1d05c6f. The commits after it change
+only documents and CI's list of targets (``make batch-window`` joined
+``make ci``).
+
 Release 1.2
 -----------
 

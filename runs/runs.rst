@@ -424,3 +424,13 @@ record, named in the last column.
      -
      -
      - power.rst
+   * - release run 1.3, clean clone, ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 29 passed)
+     - 1d05c6f
+     - sign-off
+     - +13.9
+     - 0
+     - +27.8 / +9.8
+     - 0
+     - 0
+     - 32,423
+     - release.rst
