@@ -420,6 +420,13 @@ lappend stage_notes [format "SRAM clocks at SS %+.1f to %+.1f ps from the regist
 # Scan chains in clock-leaf order, so that a hop joins flops whose clocks arrive together
 source $flow_dir/scan_reorder.tcl
 
+# Spare flops are on their clock leaves and chains now, and repair must leave them as they are.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Setup at SS, then hold at both corners
 # The functional constraints hold scan_en at 0, which hides its tree from repair, and the
 # clock gates' test enables then break the slew limit; the case is lifted for this repair.

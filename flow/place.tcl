@@ -2,7 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/read_libraries.tcl
-read_db $::env(RESULTS_DIR)/4_scan.odb
+read_db $::env(RESULTS_DIR)/4_spares.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)

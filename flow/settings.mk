@@ -68,6 +68,15 @@ export PDN_MACRO_STRAP_PITCH = 6.0
 # Scan
 export SCAN_CHAINS = 18
 
+# Spare cells: one cluster in each square of the grid that has room on its rows. Gates are tied
+# off, flops clocked and scanned. The second flop of a cluster over the register port takes cfg_clk.
+export SPARE_PITCH = 22
+export SPARE_CELLS = flop:SDFHx1_ASAP7_75t_R:2 clock_gate:ICGx1_ASAP7_75t_R:1 nand:NAND2x1_ASAP7_75t_R:2 \
+  nor:NOR2x1_ASAP7_75t_R:2 xor:XOR2x2_ASAP7_75t_R:1 xnor:XNOR2x2_ASAP7_75t_R:1 and_or:AO21x1_ASAP7_75t_R:1 \
+  or_and:OA21x2_ASAP7_75t_R:1 inv:INVx2_ASAP7_75t_R:2 buf:BUFx2_ASAP7_75t_R:1
+export SPARE_TIES = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+export SPARE_CFG_AREA = 50 140 120 201.96
+
 # Placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -111,3 +120,4 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram.*
+
