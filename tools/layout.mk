@@ -20,7 +20,7 @@ LAYOUT_INPUTS = flow/settings.mk flow/read_lefs.tcl flow/read_libraries.tcl $(wi
 # A stage that fails a check leaves no output behind, so that the next call runs it again.
 .DELETE_ON_ERROR:
 
-.PHONY: floorplan pdn scan place cts grt route gds handoff layout_report layout_image layout_check
+.PHONY: floorplan pdn scan spares place cts grt route gds handoff layout_report layout_image layout_check
 
 # Floorplan: outline and keep-out, then macros and pins
 $(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST_FILES) flow/floorplan.tcl flow/gates.tcl $(LAYOUT_INPUTS)
@@ -50,8 +50,14 @@ $(RESULTS_DIR)/4_scan.odb: $(RESULTS_DIR)/3_pdn.odb flow/scan_swap.tcl $(LAYOUT_
 
 scan: $(RESULTS_DIR)/4_scan.odb
 
+# Spare cells on their grid, fixed before placement
+$(RESULTS_DIR)/4_spares.odb: $(RESULTS_DIR)/4_scan.odb flow/spares.tcl $(LAYOUT_INPUTS)
+	$(TIMED) $(LOG_DIR)/4_spares.time $(PNR) -log $(LOG_DIR)/4_spares.log flow/spares.tcl
+
+spares: $(RESULTS_DIR)/4_spares.odb
+
 # Placement with the scan chains stitched
-$(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/4_spares.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS)
 	$(TIMED) $(LOG_DIR)/5_place.time $(PNR) -log $(LOG_DIR)/5_place.log flow/place.tcl
 
 $(LOG_DIR)/5_place_report.log: $(RESULTS_DIR)/5_place.odb flow/place_report.tcl
