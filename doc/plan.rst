@@ -764,3 +764,93 @@ Power
 For IR analysis each 256 x 128 macro draws 1.5 mW and each 256 x 64 or
 64 x 256 macro 0.8 mW at full rate, on top of the kit model's own clock-pin
 power. SRAM figures rest on a typical-only abstract model and are estimates.
+
+Spare cells
+-----------
+
+The chip carries 32 of these tiles, and a change that comes after the chip's
+base layers are frozen can only be made in metal. From release 1.4 the block
+carries spare cells in its base layers, so that a small change is made by
+rewiring them. They are sized for a few gates of control logic and a handful
+of flops in any unit, the register port's ``cfg_clk`` logic included. A
+change the size of release 1.2's table read-back (530 gates and 3 flops) is a
+base change.
+
+A cluster holds 16 cells, all in the RVT flavour that most of the design's
+logic uses, at sizes that synthesis and repair already use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - flop
+     - SDFHx1_ASAP7_75t_R (the design's scan flop)
+     - 2
+   * - clock gate
+     - ICGx1_ASAP7_75t_R (the cell of ``aq_clock_gate``)
+     - 1
+   * - NAND, NOR
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 2 each
+   * - XOR, XNOR
+     - XOR2x2_ASAP7_75t_R, XNOR2x2_ASAP7_75t_R
+     - 1 each
+   * - AND-OR, OR-AND
+     - AO21x1_ASAP7_75t_R, OA21x2_ASAP7_75t_R
+     - 1 each
+   * - inverter, buffer
+     - INVx2_ASAP7_75t_R, BUFx2_ASAP7_75t_R
+     - 2, 1
+   * - tie-high, tie-low
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1 each
+
+The clusters sit on a grid of 12 by 9 equal squares over the core, 22.4 um on
+a side. Each square that has room on its rows gets one cluster on two
+adjacent rows, as near the square's centre as the taps allow, and never in a
+macro, its halo, the keep-out or a pin channel. Squares that lie wholly in
+macros get none. On the release 1.3 floorplan this gives 73 clusters and
+1,168 cells of 155.4 um2, which adds 0.3 points to the utilization (61.7%
+routed at release 1.3). Every row site then lies within 25 um, counted along
+x plus along y, of a spare of each kind. The largest such distance on that
+floorplan is 24.4 um, to a flop.
+
+Every input of a spare gate, the clock gate's three inputs included, is on
+the tie-low cell of its cluster, never on a rail, so a change cuts and adds
+metal only. Gate outputs stay open, and the tie-high cell's output is left
+for a change that needs a constant 1. The spare flops are clocked and
+scanned like any other register. Each has its clock from a leaf of the free
+domain beside it, D on the tie-low cell and ``scan_en`` on SE, and it sits in
+the scan chain of its region. The second flop of a cluster over the register
+port (50 to 120 um by 140 um to the north edge) takes ``cfg_clk`` and sits in
+chain 17. We chose this over flops tied off entirely because the design is
+full scan, so every flop must be on a chain, and because a flop on a chain is
+tested with the rest. A change that takes a spare flop therefore uses a
+known-good flop, and needs no new clock or chain wire, only its D and Q
+rewired. The cost is the clock pin's power, about 1.7 uW a flop or 0.25 mW for
+the 146 flops.
+
+A change that needs a gated clock takes a spare clock gate. Its clock input
+is cut from the tie and wired to the nearest leaf net of the free domain, its
+enable to the new logic, and its output to the flops that it gates, whose
+clock pins move from their leaf to the gate. The flops keep their places in
+their chains.
+
+The flow inserts the spares after the power grid and the scan flops and
+before global placement. They are fixed, and dont_touch from the moment they
+are placed, except the flops, which the tree builder must connect and which
+become dont_touch after the clock tree and the chain reorder. Repair, hold
+repair and fill never size, buffer, move or remove them. Each cell is named
+``spare_CC_RR_KINDn`` after its column and row on the grid (for example
+``spare_03_05_nand1``), and the tie nets ``spare_CC_RR_lo`` and
+``spare_CC_RR_hi``. The names reach the final netlist, the DEF and the GDS
+unchanged. The RTL has no spares.
+
+The flow writes the list of spares (name, cell, place, cluster and clock) as a
+hand-off view. A metal-only change is made by the ECO stage on a routed
+database. It takes only spares within 40 um of the pins that it connects, so
+that no new wire is longer than a typical repair buffer's net, and stops
+where the change needs more. It writes the list of the spares that it used
+and the list of those still free, which replaces the hand-off list.

@@ -76,6 +76,10 @@ export SPARE_CELLS = flop:SDFHx1_ASAP7_75t_R:2 clock_gate:ICGx1_ASAP7_75t_R:1 na
   or_and:OA21x2_ASAP7_75t_R:1 inv:INVx2_ASAP7_75t_R:2 buf:BUFx2_ASAP7_75t_R:1
 export SPARE_TIES = TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
 export SPARE_CFG_AREA = 50 140 120 201.96
+# Largest distance, along x plus along y, from any row site to a spare of each kind
+export SPARE_REACH = 25
+# Largest distance from a spare to the pins that a metal-only change connects to it
+export ECO_SPARE_REACH = 40
 
 # Placement
 export MIN_ROUTING_LAYER = M2
