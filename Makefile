@@ -9,7 +9,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all leakage bench mutants mutant-proof mutant-proof-markers batch-window early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all spare-check leakage bench mutants mutant-proof mutant-proof-markers batch-window early model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -19,6 +19,9 @@ include tools/synth.mk
 # Layout stages, hand-off views, the final netlist against the RTL
 include tools/layout.mk
 include tools/equiv.mk
+
+# Metal-only change on the routed database, tried once on a change that keeps the function
+include tools/eco.mk
 
 # Own design checks on the synthesized netlist and the routed layout
 FINAL_DEF = $(BUILD)/layout/8_route.def
@@ -103,6 +106,11 @@ batch-window: $(BATCH_WINDOW_DIR)/obj/bench
 	grep '^BATCH' $(BATCH_WINDOW_DIR)/run.log || true
 	python3 scripts/batch_window.py $(BATCH_WINDOW_DIR)/run.log $(BATCH_WINDOW_CONFIG) --same-as $(SIGNOFF_CONFIG)
 
+# Spare cells on the routed layout: counts by kind, places, ties, chains and reach
+spare-check: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v
+	python3 scripts/check_spares.py --netlist $(RESULTS_DIR)/$(DESIGN_NAME)_final.v --def $(FINAL_DEF) \
+	  --list $(RESULTS_DIR)/4_spares.tsv --settings flow/settings.mk
+
 # Leakage of the routed netlist at SS, which the power check (at TT) does not give
 leakage: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v flow/leakage.tcl
 	LEAKAGE_NETLIST=$< openroad -no_splash -exit flow/leakage.tcl > $(RESULTS_DIR)/leakage.log 2>&1 \
@@ -119,19 +127,26 @@ model-test:
 
 # Continuous integration: unit tests, bench, mutants and coverage, the flow through detailed
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
-# check, the final netlist against the RTL, the proofs for the surviving mutants of the
-# register port and the marker delay line, and the batches' window of the power configuration
-ci: model-test bench mutants mutant-proof batch-window route gds early layout_check final-equiv
+# check, the spare cells, the final netlist against the RTL, the proofs for the surviving mutants
+# of the register port and the marker delay line, the batches' window of the power configuration,
+# and the metal-only change trial with its route gates and the spare check on its layout
+ci: model-test bench mutants mutant-proof batch-window route gds early layout_check spare-check final-equiv \
+  eco-trial-check
 
-# The whole level and the whole sign-off run. Own checks and the read-back of the hand-off views
-# run first and their result is kept, so that the sign-off run goes ahead and make still fails on
-# a miss of any of them. SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
+# The whole level and the whole sign-off run, then the metal-only change trial and its own
+# configuration. Own checks and the read-back of the hand-off views run first and their result is
+# kept, so that the sign-off runs go ahead and make still fails on a miss of any of them.
+# SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG := signoff/aquifer_dgr_eco_trial.toml
 
 signoff: route gds handoff
 	status=0; $(MAKE) own-checks || status=1; \
+	$(MAKE) spare-check || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) eco-trial eco-trial-check || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco-trial || status=1; \
 	exit $$status
 
 signoff-record:
@@ -140,4 +155,5 @@ signoff-record:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
 	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
-	  $(BUILD)/mutant_proof $(BUILD)/mutant_proof_markers $(BUILD)/batch_window
+	  $(BUILD)/mutant_proof $(BUILD)/mutant_proof_markers $(BUILD)/batch_window $(BUILD)/eco_trial \
+	  $(BUILD)/signoff-eco-trial

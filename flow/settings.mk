@@ -113,6 +113,9 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 # reduced capacity, and detailed routing closed without the reserve.
 export ROUTING_LAYER_ADJUSTMENT = 0
 
+# Metal-only change trial: the net that two spare inverters in series split
+export ECO_TRIAL_NET = _000276_
+
 # Fill, in every threshold flavour, because each gap must match its neighbours' implant
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
