@@ -135,7 +135,8 @@ gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
 # the SPEF, each corner in a session of its own, and the constraints of each mode as the timer
 # writes them for the routed block
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME), .gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME), .gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc \
+  _spares.tsv)
 VIEW_INPUTS = $(RESULTS_DIR)/8_route.odb flow/gates.tcl flow/settings.mk
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
@@ -143,6 +144,11 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/$(DESIGN_NAME).gds
 	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Spare cells as inserted, which the spare check holds the routed layout to
+$(HANDOFF_DIR)/$(DESIGN_NAME)_spares.tsv: $(RESULTS_DIR)/4_spares.tsv $(RESULTS_DIR)/8_route.odb
 	mkdir -p $(@D)
 	cp $< $@
 
