@@ -120,6 +120,33 @@ if {[llength $far]} {
   error "change needs spares beyond $::env(ECO_SPARE_REACH) um, so it is a base change: [lrange $far 0 9]"
 }
 
+# Slack through the nets that the change names, on the start database's parasitics
+proc slack_through {nets label} {
+  set lines {}
+  foreach name $nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      continue
+    }
+    set figures {}
+    foreach corner {slow fast} {
+      foreach side {max min} {
+        set paths [find_timing_paths -through $net -path_delay $side -scenes $corner]
+        lappend figures [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "-"}]
+      }
+    }
+    lappend lines [format "%-8s %-40s setup SS %8s  hold SS %8s  setup FF %8s  hold FF %8s" $label $name {*}$figures]
+  }
+  return $lines
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+read_spef $::env(ECO_START_SPEF)
+set change_nets [lsort -unique [lmap row $rows {lindex $row 2}]]
+set slack_lines [slack_through $change_nets before]
+
 # Rewiring inside an incremental global route. The touched nets are those that gain or lose a
 # pin; their wires go and are routed again, every other wire stays.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -262,13 +289,14 @@ if {$drc_total && ![pending routing rules]} {
 }
 
 # Timing on extracted wires, stopped by negative slack as the route stage is
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$stage.spef
 read_spef $::env(RESULTS_DIR)/$stage.spef
+set slack_lines [concat $slack_lines [slack_through $change_nets after]]
+set channel [open $reports/${stage}_change_slack.txt w]
+puts $channel [join $slack_lines \n]
+close $channel
+puts [join $slack_lines \n]
 lappend stage_notes "stage run time [expr {[clock seconds] - $started}] s"
 source $flow_dir/stage_report.tcl
 check_endpoints
