@@ -2,7 +2,7 @@
 
 ECO_DIR ?= $(BUILD)/eco_trial
 ECO_STAGE_ENV = RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports \
-  ECO_START_ODB=$(RESULTS_DIR)/8_route.odb ECO_START_SPARES=$(RESULTS_DIR)/4_spares.tsv ECO_CHANGE=$(ECO_DIR)/change.tsv
+  ECO_START_ODB=$(RESULTS_DIR)/8_route.odb ECO_START_SPEF=$(RESULTS_DIR)/8_route.spef ECO_START_SPARES=$(RESULTS_DIR)/4_spares.tsv ECO_CHANGE=$(ECO_DIR)/change.tsv
 
 .PHONY: eco-trial eco-trial-check
 
