@@ -11,7 +11,8 @@ check, and R16 to R22 from the review of the table read-back of release 1.2
 (Interface, "Table read-back"), made by a reader who had no part in the
 change, with each case worked through in simulation of the changed RTL. Rows
 R23 to R27 come from the review of the plan for the clock gating of release
-1.3 (runs/power.rst).
+1.3 (runs/power.rst), and S1 to S5 from the review of the plan for the spare
+cells and the metal-only change stage of release 1.4 (runs/spares.rst).
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +310,59 @@ R23 to R27 come from the review of the plan for the clock gating of release
        (``regs_address_shadow.sby``).
      - ``make mutant-proof`` (both proofs pass, and each has a variant that
        must fail and does); the mutants check in sign-off.
+   * - S1
+     - The scan scripts don't take the spare flops
+     - high
+     - A spare flop with its clock tied low breaks the chain that it sits
+       in, since it shifts nothing, and one left off the chains stops the
+       chain reorder and the floorplan check, which count every scan flop.
+     - Spare flops are clocked from the tree and stitched like any other
+       flop (design plan, Spare cells), so the counts hold and every flop
+       is on a chain.
+     - Chain counts of the first layout with a few clusters (chain 17 took
+       the ``cfg_clk`` spare flop) and of the whole grid; the scan shift
+       simulation flushes all 18 chains with the spares in.
+   * - S2
+     - Tied spare flops and clock gates are unclocked endpoints
+     - medium
+     - A flop or clock gate whose clock pin is tied has setup arcs from a
+       pin that carries no clock, which the route gate and the
+       ``constrained`` check could report as unconstrained.
+     - Flops are clocked. The clock gate's enable is driven by the tie, and
+       the timer takes a constant pin as no endpoint.
+     - Route gate of the first layout (0 unconstrained endpoints),
+       ``--early`` and ``--only structure,equiv,rtl,constrained`` on it
+       (runs/spares.rst).
+   * - S3
+     - A 'tool:' row found late would leave the release open
+     - medium
+     - If a sign-off check can't take a correct spare, a row in tb/pending
+       keeps the release from SIGNOFF PASS, and finding it only on the whole
+       grid leaves no time to choose another tie-off.
+     - The tie-off was chosen from a first layout of 10 clusters, judged by
+       the route gate and sign-off's logic, early and constrained checks,
+       before the whole grid.
+     - runs/spares.rst, first layout with a few clusters (no check needed
+       an entry).
+   * - S4
+     - After a change the spare checks and the hand-off list no longer hold
+     - medium
+     - A change takes spares off their ties, so the spare check fails every
+       used spare, and the hand-off list still offers them to the next
+       change.
+     - The change stage writes the list of used spares and a new free
+       list. The spare check holds a used spare to exactly the connections
+       of its list and every other spare to its ties, and reports the reach
+       of the free spares.
+     - The spare check on the trial's layout passes with its lists and fails
+       without the used list (runs/spares.rst).
+   * - S5
+     - The trial pushes CI past its aim of 30 minutes
+     - low
+     - CI took 28 minutes at release 1.3, and one more detailed route of
+       90,000 cells took about 15 minutes in the flow's notes.
+     - The stage reroutes only the touched nets on the routed database, and
+       CI runs the stage and the spare checks, not the trial's equiv, rtl
+       or sign-off.
+     - The trial stage took 23 s; CI's time with and without the trial in
+       runs/spares.rst.

@@ -35,6 +35,10 @@ fresh session and fails on any mismatch.
      - ``aquifer_dgr_func.sdc``, ``aquifer_dgr_shift.sdc``
      - each mode as the timer applies it to the routed block, with every
        port reference resolved to a register clock pin
+   * - spare cells (from release 1.4)
+     - ``aquifer_dgr_spares.tsv``
+     - the free spare cells, one row each: name, cell, lower left corner in
+       um, cluster and, for a flop, its clock
 
 Release 1.2
 ~~~~~~~~~~~
@@ -386,6 +390,30 @@ show it as follows:
        is acknowledged only if its answer arrives before the reset. Requests
        that the core sees until 3 ``core_clk`` edges after the pin rises are
        refused.
+
+Spare cells
+-----------
+
+From release 1.4 the block carries 1,168 spare cells in 73 clusters (design
+plan, Spare cells), so that a late change to one tile can be made in metal
+while the chip's base layers stay frozen. A cluster holds two scan flops, a
+clock gate, ten gates and two tie cells. Every row site lies within 25 um of
+a spare of each kind. The gates and the clock gate are tied off, while the
+flops are clocked from the free clock and sit in the scan chains, so every
+spare flop is tested by scan like any other.
+
+``aquifer_dgr_spares.tsv`` lists the spares that are free. A change is
+written as rows of instance, pin and net, with its gates mapped to spares of
+that list within 40 um of the pins that they connect, and the change stage
+(``flow/eco_metal.tcl``) makes it on the routed database. It rewires and
+reroutes only the nets that the change touches, never places, moves or
+resizes a cell, and stops where the change needs a spare farther away, since
+that change is a base change. It writes the list of the spares that it used
+and a new free list, which becomes the view of that change's release. The
+parent needs nothing new for this, because pins, outline and abstract stay
+as they are, and only the netlist, GDS, SPEF and timing views of the tile are
+replaced. A change that uses spare flops keeps the chains' order and lengths, although
+the scan patterns of the tile must be generated again for the changed logic.
 
 Scan
 ----
