@@ -44,8 +44,9 @@ an entry for the spares:
    * - ``signoff run --early`` on the placed DEF
      - PASS lock, placement, constrained 19 of 19, exceptions, sdc
    * - ``--only structure,equiv,rtl,constrained``
-     - structure 6 of 6, equiv 6 of 6 and rtl 7 of 7 passed (13 of 53,970
-       points rest on random cycles, 9 at release 1.3)
+     - structure 6 of 6, equiv 6 of 6, rtl 7 of 7 and constrained 19 of 19
+       passed (in rtl 13 of 53,970 points rest on random cycles, 9 at
+       release 1.3)
    * - spare check (``scripts/check_spares.py``, reach 80 um)
      - 160 spares placed as listed, all tied, largest distance 74.2 um
 
