@@ -50,7 +50,7 @@ def test_missing_window_fails(tmp_path):
 
 
 def test_drifted_configuration_fails(tmp_path):
-    config = edited(CONFIG, tmp_path, 'gds = "build/layout/aquifer_dgr.gds"', 'gds = "build/layout/other.gds"')
+    config = edited(CONFIG, tmp_path, 'gds = "$layout/aquifer_dgr.gds"', 'gds = "$layout/other.gds"')
     status, output = check(RUN_LOG, config)
     assert status != 0, output
     assert "differs from" in output and "in files" in output
