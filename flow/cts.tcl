@@ -252,8 +252,8 @@ proc sink_below {net} {
 # are tried in turn, with the net that the input is on. The delay that the new load adds to the
 # registers below a net counts against it, because a gate on a small branch buffer slowed
 # 60 leaves by 30 ps on an earlier layout. The callers pass only nets of the gating domain
-# that the input may take.
-proc hang {node pin target candidates} {
+# that the input may take, and how many nets besides its own to try.
+proc hang {node pin target candidates {count 3}} {
   set radius [expr {$::env(CLOCK_HANG_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set own_net [[[$node getInst] getFirstOutput] getNet]
   set wanted [expr {[clock_latency [sta::db_to_sta_pin $node] core_clk slow] - [clock_latency $pin core_clk slow] + $target}]
@@ -267,7 +267,7 @@ proc hang {node pin target candidates} {
     }
   }
   set tries [list [$node getNet]]
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 $count-1] {
     lappend tries [lindex $candidate 1]
   }
   $node disconnect
@@ -339,7 +339,9 @@ foreach net [lsort -unique $sram_nets] {
 # CLOCK_LEAF_WINDOW moves to a branch net that brings it to the mean. On the layout of commit
 # 47fba09, three leaves with the phase unit's and west port registers came 30 ps late, behind a
 # small branch buffer that also drove an SRAM gate. A leaf moves only among the branch nets
-# of its own gating domain, below the same gates.
+# of its own gating domain, below the same gates. It tries six nets: with three, 13 free leaves
+# of release 1.3 stayed 10 to 27 ps late, the fill port's input registers among them, and with
+# six, 8 stayed (runs/clock_tree.rst).
 estimate_parasitics -placement
 set leaf_arrivals {}
 foreach item $leaf_feeds {
@@ -361,7 +363,7 @@ foreach item $leaf_feeds arrival $leaf_arrivals {
     }
   }
   set candidates [lsearch -all -inline -exact -index 3 $branch_nets $gates]
-  lassign [hang $node [sta::db_to_sta_pin [$inst getFirstOutput]] $leaf_mean $candidates] net error
+  lassign [hang $node [sta::db_to_sta_pin [$inst getFirstOutput]] $leaf_mean $candidates 6] net error
   if {$net eq $feed} {
     puts [format "Leaf %s (%s) at %+.1f ps from the mean, left on %s, no branch net of its domain is nearer" \
       [$inst getName] [domain_name $gates] [expr {$arrival - $leaf_mean}] [$net getName]]
