@@ -605,7 +605,13 @@ lanes and the grid cache's read path work in every cycle of a pass and have
 one idle gate each. The weights open while a visibility stands at E4 to E10
 and the lanes while one stands at E8 to E15, both from a register that looks
 one stage ahead along the marker line, and the read path opens from a row
-pair's request until its cells have fallen back to zero after E8. The fill
+pair's request until its cells have fallen back to zero after E8. From
+release 1.4 the read path's gate also clocks the capture registers at E5
+beside the banks, which take the SRAMs' read data. With E5 on the free clock
+and E6 below the gate, the two shared only the top of the tree, and the 5%
+derate on the rest of their clock paths took 1,181 hold cells at release 1.3
+(runs/clock_tree.rst). The gate is open at every edge that loads E5 for a
+row pair, since its enable holds while the pair stands at E4. The fill
 port's word stage opens only for a beat in its input register.
 
 A gate must be open in every cycle in which a register below it takes a value
@@ -634,7 +640,9 @@ then synthesizes to 76,892 cells with the same 17,309 registers (release 1.1
 run). The table read-back of release 1.2 was made as a patch on a copy of
 this RTL (Register port above), and release 1.3 folds it into the sources and
 adds the clock gates of Clocking above, a change after freeze whose reason is
-the power report (runs/power.rst). Neither changes a port or the outline. Scan flops, taps, the clock
+the power report (runs/power.rst). Release 1.4 moves the grid read path's E5
+capture registers under the read-path gate, whose reason is the hold report
+of the clock gates (runs/clock_tree.rst). Neither changes a port or the outline. Scan flops, taps, the clock
 trees and repair add about 9% of that on the way to the routed layout, and
 utilization counts them, so the outline is sized for the routed area of the
 frozen RTL's first layout (32,678 um2, on a trial outline of 257.58 x 193.32

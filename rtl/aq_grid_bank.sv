@@ -7,6 +7,7 @@ module aq_grid_bank (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
+  input  logic         read_clk,
 
   input  logic         read_request,
   input  logic [7:0]   read_address,
@@ -109,7 +110,9 @@ module aq_grid_bank (
     .read_data   (read_data)
   );
 
-  always_ff @(posedge clk) begin
+  // The capture register takes the grid cache's read-path clock, so that it shares the clock
+  // path below the gate with the E6 register that it feeds.
+  always_ff @(posedge read_clk) begin
     data_e5 <= read_data;
   end
 

@@ -36,6 +36,7 @@ module aq_grid_cache (
 
   // banks
   logic [7:0][127:0] data_e5;
+  logic              path_clk;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     localparam int LANE = bank / 4;
@@ -52,6 +53,7 @@ module aq_grid_cache (
       .clk          (clk),
       .rst          (rst),
       .test_enable  (test_enable),
+      .read_clk     (path_clk),
       .read_request (read_request),
       .read_address (read_address),
       .fill_valid   (fill_valid[LANE] && (fill_bank[LANE] == POSITION)),
@@ -66,7 +68,6 @@ module aq_grid_cache (
   logic valid_e6;
   logic valid_e7;
   logic path_open;
-  logic path_clk;
 
   assign path_open = pair_valid || (|valid_tag) || valid_e6 || valid_e7 || cells_valid_e8;
 
