@@ -314,13 +314,18 @@ set latencies [register_latencies core_clk slow]
 set register_mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set sram_target [expr {$register_mean - $::env(SRAM_CLOCK_ADVANCE)}]
 puts [format "Registers of core_clk %d, gated ones included, mean arrival %.1f ps" [llength $latencies] $register_mean]
-set sram_nets {}
-foreach item $detached {
-  lassign $item node sram_pin
-  lassign [hang $node $sram_pin $sram_target $free_nets] net error
-  puts [format "Hung %s on %s, SRAM clocked %.1f ps from its target" \
-    [[$node getInst] getName] [$net getName] $error]
-  lappend sram_nets $net
+# Each gate is judged with the gates hung before it, so a second pass judges every gate again
+# with all of them in place: in one pass, four grid-bank gates on one net left the last of them
+# 15 ps behind the registers' mean.
+foreach pass {first second} {
+  set sram_nets {}
+  foreach item $detached {
+    lassign $item node sram_pin
+    lassign [hang $node $sram_pin $sram_target $free_nets] net error
+    puts [format "Hung %s on %s in the %s pass, SRAM clocked %.1f ps from its target" \
+      [[$node getInst] getName] [$net getName] $pass $error]
+    lappend sram_nets $net
+  }
 }
 
 # A gate and its wire on a small branch buffer slow every register below it, so the buffers
