@@ -252,3 +252,198 @@ banks stays on the free clock, and on the
 fill port's word and input registers (927, against 426) and the phase and
 rotator stages (624, against 112), whose neighbouring stages now hang below
 different gates. These paths were not examined one by one.
+
+Release 1.4: what the clock gates cost
+--------------------------------------
+
+Release 1.3 left three costs of its clock gates open: 823 more hold cells
+than the ungated sources, port skew doubled to 28.4 ps at SS, and register
+skew up from 38.9 to 44.9 ps. We took them apart path by path on release
+1.3's placement, with the clock-tree stage run once more without its hold
+repair (hold then stood at -68.9 ps at SS and -47.0 ps at FF) and every hold
+endpoint probed at both corners with its clock paths.
+
+Hold cells
+~~~~~~~~~~
+
+The gated registers don't arrive late. E6 of the grid read path even
+arrives about 7 ps before E5 on nominal clocks. What changed is how much
+clock path a launch and its capture share. The read-path gate hangs two
+buffers below the root, so E5 (free clock) and E6 (below the gate) share
+only ``core_clk``, ``clkbuf_0`` and ``clkbuf_leaf_0``. The 5% early and late
+derate then applies to about 300 ps of clock path at SS (190 ps at FF) that
+the two don't share, where in the ungated tree both ends share a branch
+down to a low level. Medians over each group at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (release 1.3)
+     - nominal skew
+     - shared-path credit
+     - derate on the rest
+     - ungated: credit / derate
+   * - E5 to E6
+     - -6.9
+     - 10.0
+     - 25.9
+     - 27.0 / 5.2
+   * - fill port input to word
+     - +3.4
+     - 20.8
+     - 15.7
+     - 26.9 / 4.9
+   * - phase delay stages
+     - -0.8
+     - 25.3
+     - 10.5
+     - 26.2 / 5.0
+
+Every one of the 1,181 E6 cells sits on such a path, as do 294 of the 373
+cells on the fill port's word stage and 434 of the 602 probed phase and
+rotator cells (423 hops whose two stage gates hang on different branches).
+The 1,836 phase and rotator hops that share a long path took 52. The late
+leaves are not the cause: the 39 leaves that stayed late are at one end of
+only 116 of the E6 cells, 79 of the 980 fill cells and 65 of the 602 phase
+and rotator cells.
+
+The flow can't give E5 and E6 a longer shared path, since they sit in two
+gating domains. The fix is in the RTL: the capture register at E5 beside
+each bank now takes the read path's gated clock as well (commit below), so
+E5 and E6 share the gate and the tree below it. The boundary moves to the
+SRAM's read data into E5, where the SRAM's own clock-to-output covers hold.
+The gate is open at every edge that loads E5 for a row pair, because its
+enable holds while the pair stands at E4 (``valid_tag[1]``), and E6 is the
+only reader of E5. The locked bench passed 16 of 16 on the changed RTL.
+
+Port skew
+~~~~~~~~~
+
+At release 1.3 the worst port register was ``u_grid_fill.input_data[169]``,
+at -6.3 ps from the port registers' mean at release 1.2 and +28.4 ps at 1.3
+(sign-off, SS). Release 1.2 placed it at x = 10.6 um on a leaf 7 buffers
+deep. Release 1.3 placed it beside grid bank 3, in the free domain, on leaf
+171, 10 buffers deep, below ``clkbuf_7_9_0``. That buffer also drives the
+SRAM gates of banks 4, 5 and 6 and a moved leaf (40.9 fF in all). The SRAM
+hang judges each gate by the delay that it adds to one sampled register,
+and each adds only about 7 ps, so three of them together made the leaf 21.4
+ps late. Without the three gates on that net the leaf would have arrived at
+430.0 ps against its 450.6 ps (leaf mean 426.3 ps). The late-leaf step had
+tried only the three nearest branch nets and left it there.
+
+The late-leaf step now tries six nets. On release 1.3's placement that left
+8 free leaves late instead of 13, and the fill port's input registers moved
+back: port skew 27.5 to 21.7 ps (measured on the routed database with the
+route-stage timer, which gives 27.5 ps where sign-off gave 28.4). Other
+changes to the tree were tried and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on release 1.3's placement
+     - hold cells
+     - setup SS
+     - hold FF
+     - skew (route)
+     - port skew SS
+   * - release 1.3
+     - 6,932
+     - +9.3
+     - +5.5
+     - 41.9
+     - 27.5
+   * - SRAM gates priced against the tree as built, leaves moved for hold
+     - 6,984
+     - +2.9
+     - +7.9
+     - 54.1
+     - 40.4 (over the 35.45 limit)
+   * - leaves moved for hold within the 10 ps window
+     - 6,885
+     - +10.3
+     - +6.2
+     - 40.3
+     - 26.0
+   * - late leaves try six nets (kept)
+     - 6,513
+     - +18.7
+     - +8.5
+     - 40.5
+     - 21.7
+
+Hold cells move by about 150 in each group from run to run after small
+changes to the tree, so a single run cannot tell how much of the 419 fewer
+cells in the last row is real. Slack and skew are the firm figures there.
+
+Register skew
+~~~~~~~~~~~~~
+
+The late leaves that remain (8 free ones, 16 of the index delay and 6 of the
+register port's staging) set the register skew, but they cause few of the
+hold cells (above), so we did not implement moving a small domain's gate
+within its parent domain.
+
+Layouts of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each change was laid out with the spares in place (route-stage figures, and
+sign-off's slack, clocks and power checks with their own output folders).
+Hold cells are counted by the pin that each chain of hold cells drives, as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - hold cells
+     - D pins / SRAM write data / scan inputs / other (SRAM address and control included)
+     - setup SS (route)
+     - hold SS / FF (route)
+     - register skew (clock-tree stage)
+   * - release 1.3 (1d05c6f)
+     - 6,932
+     - 3,450 / 1,753 / 1,404 / 325
+     - +9.3
+     - +15.5 / +5.5
+     - 34.3
+   * - spare grid (81d3d48)
+     - 7,470
+     - 3,597 / 1,655 / 1,512 / 706
+     - +29.3
+     - +14.2 / +8.3
+     - 23.9
+   * - and late leaves try six nets
+     - 7,470
+     - the same
+     - +29.3
+     - +14.2 / +8.3
+     - 23.9
+   * - and E5 under the read-path gate
+     - 5,080
+     - 1,343 / 2,059 / 1,238 / 440
+     - +22.9
+     - +23.8 / +6.7
+     - 39.3
+   * - and SRAM gates hung in two passes
+     - 4,915
+     - 1,412 / 1,866 / 1,280 / 357
+     - +33.8
+     - +15.7 / +9.8
+     - 34.7
+
+On the spare grid's placement, six nets changed nothing: the stage reports,
+the routed layout's slack and its hold cells came out the same, because no
+late leaf found a better net among the three added ones. It stays, for the
+gain on release 1.3's placement. The spare grid alone, judged by sign-off's
+slack, clocks and power checks (``--only slack,clocks,power``), gave +37.4
+ps of setup at SS, +9.3 ps of hold, port skew 21.8 ps at SS and 11.6 ps at
+FF (``u_grid_fill.input_data[197]``) and 87.97 mW.
+
+Moving E5 under the gate took every hold cell off E6 (2,170 on the spare
+grid's layout, none after) and 2,254 off the D pins in all. The grid banks'
+SRAM clocks then moved: four gates hung on one net, each judged alone, and
+bank 4's clock ended 15.4 ps behind the registers' mean, so the SRAM write
+data took 404 more hold cells. Hanging the gates in a second pass, with all
+of them in place, brought the SRAM clocks back to -34.1 to +7.3 ps and took
+193 of those cells off again. The last two rows ran their clock-tree, global
+and detailed route stages at 4 threads.
