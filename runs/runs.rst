@@ -434,3 +434,73 @@ record, named in the last column.
      - 0
      - 32,423
      - release.rst
+   * - spares, first layout with 10 clusters (``SPARE_PITCH=70``)
+     - 5e175a1
+     - detailed route
+     - +17.5
+     - 0
+     - +28.6 / +9.1
+     - 0
+     - 0
+     - 32,620 (61.8%)
+     - spares.rst
+   * - spares, whole grid of 73 clusters
+     - 81d3d48
+     - detailed route
+     - +29.3
+     - 0
+     - +14.2 / +8.3
+     - 0
+     - 0
+     - 32,823 (62.2%)
+     - spares.rst
+   * - same, sign-off slack, clocks and power (own output folder)
+     - 81d3d48
+     - sign-off
+     - +37.4
+     - 0
+     - +9.3
+     - 
+     - 
+     - 
+     - clock_tree.rst
+   * - late leaves try six nets
+     - 84c0468
+     - detailed route
+     - +29.3
+     - 0
+     - +14.2 / +8.3
+     - 0
+     - 0
+     - 32,823 (62.2%)
+     - clock_tree.rst
+   * - E5 under the read-path gate (RTL)
+     - 1af3702
+     - detailed route
+     - +22.9
+     - 0
+     - +23.8 / +6.7
+     - 0
+     - 0
+     - 32,680 (62.0%)
+     - clock_tree.rst
+   * - SRAM gates hung in two passes
+     - cf35714
+     - detailed route
+     - +33.8
+     - 0
+     - +15.7 / +9.8
+     - 0
+     - 0
+     - 32,646 (61.9%)
+     - clock_tree.rst
+   * - metal-only change trial on that layout
+     - cf35714
+     - change stage
+     - +33.8
+     - 0
+     - +15.7 / +9.8
+     - 
+     - 0
+     - 32,646 (61.9%)
+     - spares.rst

@@ -89,7 +89,7 @@ The trial is a change that keeps the function: the net ``_000276_``
 (``u_cfg_port.req_wdata[5]``'s output, which feeds a buffer of the crossing
 into ``core_clk`` and the next flop's scan input) is split by two spare
 inverters in series. ``flow/eco_trial_change.tcl`` takes the two free spare
-inverters nearest the driver, here both of cluster 04_08, 8.1 and 8.5 um
+inverters nearest the driver, here both of cluster 04_08, 7.5 and 7.9 um
 away, and writes the change:
 
 .. code-block:: text
@@ -100,11 +100,13 @@ away, and writes the change:
    spare_04_08_inv1	A	eco_trial_inverted
    spare_04_08_inv1	Y	eco_trial_restored
    _105885_	A	eco_trial_restored
-   u_cfg_port.req_wdata\[17\]$_DFFE_PP_	SI	eco_trial_restored
+   u_cfg_port.req_wdata\[4\]$_DFFE_PP_	SI	eco_trial_restored
 
-The stage (``make eco-trial`` on the routed database of commit 81d3d48)
-rerouted 4 nets in 19 s of its own time (23 s with loading), with no router
-violation and no antenna violation. It is a trial, not a release.
+The stage (``make eco-trial`` on the routed database of commit cf35714, the
+layout with every change of runs/clock_tree.rst) rerouted 4 nets in 22 s of
+its own time (26 s with loading), with no router violation and no antenna
+violation. It is a trial, not a release. Slack through the change's nets,
+in ps, from the stage's own report:
 
 .. list-table::
    :header-rows: 1
@@ -115,22 +117,25 @@ violation and no antenna violation. It is a trial, not a release.
      - setup FF
      - hold FF
    * - before (``_000276_``)
-     - 417.4
-     - 64.5
-     - 570.1
-     - 22.8
+     - 376.9
+     - 63.0
+     - 553.9
+     - 22.0
    * - after
-     - 384.8
-     - 94.8
-     - 554.4
-     - 37.1
+     - 344.1
+     - 93.0
+     - 538.3
+     - 36.1
 
-The block's worst slack stayed at +29.3 ps setup and +14.2 ps hold at SS,
-+8.3 ps hold at FF. ``signoff run signoff/aquifer_dgr_eco_trial.toml --only
-frozen,goals`` passed frozen (5 of 5) with ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved`` all 0 and
-``nets_rerouted`` 4, and the goals on those four figures. Its other goals
-(power, latency, die area) have no figure in a partial run.
+The block's worst slack stayed at +33.8 ps setup and +15.7 ps hold at SS and
++9.8 ps hold at FF. On the spare grid's layout before the clock changes
+(commit 81d3d48) the same change took the same cluster and gave the same
+picture (417.4 to 384.8 ps setup at SS, 19 s), and ``signoff run
+signoff/aquifer_dgr_eco_trial.toml --only frozen,goals`` on it passed frozen
+(5 of 5) with ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` all 0 and ``nets_rerouted`` 4, and the goals on those four
+figures. Its other goals (power, latency, die area) have no figure in a
+partial run.
 
 Each check was seen to fail once:
 
