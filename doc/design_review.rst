@@ -364,5 +364,5 @@ cells and the metal-only change stage of release 1.4 (runs/spares.rst).
      - The stage reroutes only the touched nets on the routed database, and
        CI runs the stage and the spare checks, not the trial's equiv, rtl
        or sign-off.
-     - The trial stage took 23 s; CI's time with and without the trial in
-       runs/spares.rst.
+     - CI on a clean clone passed in 30 min 18 s, of which the trial took
+       about 30 s (runs/spares.rst, CI time).
