@@ -159,7 +159,7 @@ CI time
 CI runs the trial's change, its stage with the route gates and the spare
 check on its layout (``make eco-trial-check``), and leaves the trial's
 equiv, rtl, frozen and whole configuration to ``make signoff``. On a clean
-clone of commit 1b1ec77 with an empty HOME, ``.ci/run`` passed in 30 min 18
+clone of commit 7b56976 with an empty HOME, ``.ci/run`` passed in 30 min 18
 s, with another sign-off run going beside it. The trial's part took about
 30 s of that (its stage 17.7 s, the spare check 9.2 s), so CI without it
 takes about 29 min 48 s. At release 1.3 it took 28 min 23 s. The rest of
