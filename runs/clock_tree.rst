@@ -447,3 +447,57 @@ data took 404 more hold cells. Hanging the gates in a second pass, with all
 of them in place, brought the SRAM clocks back to -34.1 to +7.3 ps and took
 193 of those cells off again. The last two rows ran their clock-tree, global
 and detailed route stages at 4 threads.
+
+The last layout, judged by sign-off's slack, clocks and power checks
+(``signoff run signoff/aquifer_dgr.toml --only slack,clocks,power`` with
+its own output folder, commit cf35714, the same routed DEF as CI's), beside
+the spare grid alone and release 1.3's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - spare grid (81d3d48)
+     - release 1.4 layout (cf35714)
+   * - setup at SS, func / shift
+     - +13.9 / +121.5 ps
+     - +37.4 / +114.1 ps
+     - +40.3 / +125.1 ps
+   * - hold at SS / TT / FF
+     - +27.8 / +16.5 / +9.8 ps
+     - +15.5 / +12.9 / +9.3 ps
+     - +18.1 / +13.8 / +9.2 ps
+   * - port skew of core_clk at SS / TT / FF
+     - 28.4 / 15.5 / 10.2 ps
+     - 21.8 / 15.2 / 11.6 ps
+     - 20.0 / 13.3 / 12.1 ps
+   * - clock skew (sign-off figure)
+     -
+     - 36.2 ps
+     - 36.7 ps
+   * - power at TT, workload run
+     - 86.70 mW
+     - 87.97 mW
+     - 87.07 mW
+   * - hold cells
+     - 6,932
+     - 7,470
+     - 4,915
+
+The worst port register at SS is now ``u_grid_fill.input_data[212]``, 20.0
+ps after the port registers' mean, and at TT and FF the spare flop
+``spare_11_04_flop0``, which ends a scan chain at the east edge and so
+counts as a port register. Port skew is still above release 1.2's 14.2 ps
+at SS. At release 1.3 the fill port's input registers were late because
+they sat beside the grid banks, under a branch buffer that also carried
+three SRAM gates. We did not trace ``input_data[212]``'s leaf on this
+layout. Against the spare grid alone the clock changes saved 0.90
+mW (registers 0.62, clock buffers 0.46, hold cells 0.18), most of it from
+the 1,024 E5 registers that now idle with the read path. Setup kept its
+gain from the new placement (+40.3 against +13.9 ps at 1.3).
+
+Still open: the phase and rotator stage-to-stage hops whose two stage gates
+hang on different branches (434 of the 602 probed cells at 1.3) were not
+treated. Hanging each stage gate on the net of the stage before it would
+give each hop a long shared path, and was not tried.
