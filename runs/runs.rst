@@ -504,3 +504,13 @@ record, named in the last column.
      - 0
      - 32,646 (61.9%)
      - spares.rst
+   * - same, sign-off slack, clocks and power (own output folder)
+     - cf35714
+     - sign-off
+     - +40.3
+     - 0
+     - +18.1 / +9.2
+     - 
+     - 
+     - 
+     - clock_tree.rst
