@@ -498,6 +498,10 @@ the 1,024 E5 registers that now idle with the read path. Setup kept its
 gain from the new placement (+40.3 against +13.9 ps at 1.3).
 
 Still open: the phase and rotator stage-to-stage hops whose two stage gates
-hang on different branches (434 of the 602 probed cells at 1.3) were not
-treated. Hanging each stage gate on the net of the stage before it would
-give each hop a long shared path, and was not tried.
+hang on different branches (434 of the 602 probed cells at 1.3). One trial
+on the layout of cf35714 moved each stage gate onto the net of the gate of
+the stage before it, where that shifted the registers below it and the
+net's other registers by 5 ps at most. It moved 9 of 37 gates, and at the
+clock-tree stage it saved 33 hold cells (2,971 against 3,004) and took setup
+at SS from +0.7 to -38.0 ps, so it was dropped before routing and not
+committed.
