@@ -497,6 +497,12 @@ mW (registers 0.62, clock buffers 0.46, hold cells 0.18), most of it from
 the 1,024 E5 registers that now idle with the read path. Setup kept its
 gain from the new placement (+40.3 against +13.9 ps at 1.3).
 
+The own checks passed on the same layout (``make own-checks``: both scan
+flushes, both four-state resets, utilization, SLVT, register fanout 32).
+``make clock-tree`` gives core_clk insertion 386.6 to 424.0 ps and skew 37.4
+ps at SS (44.9 at release 1.3 and 38.9 at 1.2), and the SRAM clocks -36.4
+to +11.2 ps from the flops' mean.
+
 Still open: the phase and rotator stage-to-stage hops whose two stage gates
 hang on different branches (434 of the 602 probed cells at 1.3). One trial
 on the layout of cf35714 moved each stage gate onto the net of the gate of

@@ -136,6 +136,11 @@ signoff/aquifer_dgr_eco_trial.toml --only frozen,goals`` on it passed frozen
 ``cells_moved`` all 0 and ``nets_rerouted`` 4, and the goals on those four
 figures. Its other goals (power, latency, die area) have no figure in a
 partial run.
+On the trial of cf35714, ``--only structure,equiv,rtl,frozen`` with its own
+output folder passed all four (structure 6 of 6, equiv 6 of 6, rtl 7 of 7
+with 19 of 54,033 points resting on random cycles, frozen 5 of 5 with the
+four cell figures 0 and 4 nets rerouted). The whole configuration has not
+run yet.
 
 Each check was seen to fail once:
 
