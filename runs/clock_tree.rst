@@ -491,8 +491,60 @@ ps after the port registers' mean, and at TT and FF the spare flop
 counts as a port register. Port skew is still above release 1.2's 14.2 ps
 at SS. At release 1.3 the fill port's input registers were late because
 they sat beside the grid banks, under a branch buffer that also carried
-three SRAM gates. We did not trace ``input_data[212]``'s leaf on this
-layout. Against the spare grid alone the clock changes saved 0.90
+three SRAM gates.
+
+Traced on the same layout (commit cf35714) with sign-off's SS parasitics
+and only the slow corner loaded, the 256 input registers of the fill port
+arrive at 397.0 to 416.9 ps, against a mean of 397.0 ps over all 17,371
+``core_clk`` registers. Those at the west edge (leaves 22 to 34, under
+``clkbuf_5_0__f`` and ``clkbuf_5_1__f``) arrive at 401 to 404 ps. The 94
+that sit above grid banks 2 to 5 (x 85 to 133 um, y 91 to 111 um) are on 14
+free leaves under three branch buffers (``clkbuf_6_0__f``, ``6_2__f`` and
+``6_3__f``, a BUFx6f, a BUFx4f and a BUFx3 with 7, 7 and 5 leaves) below
+``clkbuf_5_6_0``, and arrive at 410.6 to 415.4 ps. Their leaf buffers
+receive the clock at 363 to 367 ps (median of all leaves 354.2 ps) with a
+slow slew, and then take 47 to 50 ps (median 41.7 ps) for 10 to 18
+registers. The late-leaf step had moved 7 of these leaves onto the three
+nets, each judged alone (leaf 119: +16.6 ps from the leaf mean, hung on
+``clknet_6_0__f``, then +15.7 ps), and no other net of the free domain
+within reach was nearer. We tried three fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - where judged
+     - port skew at SS
+     - other effects
+   * - none (release 1.4 layout)
+     - sign-off slack, clocks and power
+     - 20.0 ps (``input_data[212]``)
+     -
+   * - the late-leaf step in a second pass, with all moves in place
+     - clock-tree stage, 4 threads
+     - not routed
+     - leaves 111, 112, 118 and 119 stayed on ``clknet_6_0__f`` (no nearer
+       net), while 9 other leaves moved
+   * - ``clkbuf_6_0__f``, then ``6_3__f``, then ``6_2__f`` to BUFx12f, then
+       ``clkbuf_5_6_0`` to BUFx16f
+     - what-if on the routed database, wires unchanged
+     - 20.0, 18.2, 13.2, 13.7 ps
+     - register skew 36.5 to 33.2 ps
+   * - in the clock-tree stage, each branch buffer whose leaves arrive more
+       than 10 ps late on average made at least BUFx12f (9 buffers, among
+       them ``6_0__f`` and ``6_2__f`` but not ``6_3__f``)
+     - routed at 4 threads, sign-off slack, clocks and power
+     - 21.9 ps (``input_data[194]``); TT 12.5, FF 9.2
+     - setup at SS +39.7 ps, hold at FF +8.9 ps, 4,984 hold cells, 87.03 mW
+
+The last trial was not kept. In the clock-tree stage the placement estimate
+ranks the branches otherwise than the routed extraction does, so
+``6_3__f`` stayed, and the stronger buffers elsewhere moved the registers'
+mean 5 ps earlier. The what-if shows that three swaps would bring port skew
+to 13.2 ps, below release 1.2's 14.2 ps, but they are a change to the
+routed database, whose cells must then be legalized and whose nets rerouted,
+and the layout then needs a new sign-off. This was found after the release
+1.4 run had started, so it stays open for the next layout. Against the spare grid alone the clock changes saved 0.90
 mW (registers 0.62, clock buffers 0.46, hold cells 0.18), most of it from
 the 1,024 E5 registers that now idle with the read path. Setup kept its
 gain from the new placement (+40.3 against +13.9 ps at 1.3).
@@ -511,3 +563,13 @@ net's other registers by 5 ps at most. It moved 9 of 37 gates, and at the
 clock-tree stage it saved 33 hold cells (2,971 against 3,004) and took setup
 at SS from +0.7 to -38.0 ps, so it was dropped before routing and not
 committed.
+
+Also still open: port skew at SS, 20.0 ps against release 1.2's 14.2 ps
+(limit 35.45 ps), whose cause and measured fixes are above. The SRAM write
+data took 1,866 hold cells on the release 1.4 layout, against 1,655 on the
+spare grid alone, since the grid banks' SRAM clocks moved with the E5
+change (Layouts of release 1.4, above).
+
+Release 1.4 (commit 71b0fa0) is the layout of cf35714: the release run
+rebuilt the same routed DEF byte for byte, so the figures of that layout
+above are release 1.4's (``runs/release.rst``).

@@ -514,3 +514,13 @@ record, named in the last column.
      - 
      - 
      - clock_tree.rst
+   * - late leaves' branch buffers made BUFx12f (trial, not kept)
+     - cf35714 and a change to flow/cts.tcl
+     - sign-off slack, clocks and power
+     - +39.7
+     - 0
+     - +26.4 / +8.9
+     - 
+     - 
+     - 
+     - clock_tree.rst
