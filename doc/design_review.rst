@@ -365,4 +365,5 @@ cells and the metal-only change stage of release 1.4 (runs/spares.rst).
        CI runs the stage and the spare checks, not the trial's equiv, rtl
        or sign-off.
      - CI on a clean clone passed in 30 min 18 s, of which the trial took
-       about 30 s (runs/spares.rst, CI time).
+       about 30 s, and the CI run of 093ae08 in 32 min 34 s: CI stays above
+       its aim, though not because of the trial (runs/spares.rst, CI time).

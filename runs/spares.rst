@@ -170,3 +170,9 @@ s, with another sign-off run going beside it. The trial's part took about
 takes about 29 min 48 s. At release 1.3 it took 28 min 23 s. The rest of
 the rise is the spare check on the release layout (9 s) and the clock-tree
 stage, whose SRAM hang now runs twice.
+
+The CI run of commit 093ae08 (the same code as 7b56976, with only documents
+changed) passed in 1,954 s, 32 min 34 s, installation included, so CI is
+now above its aim of 30 minutes. The trial's part of that is about 30 s,
+which the aim does not turn on; the layout stages and the bench's mutants
+take most of it.
