@@ -1,12 +1,114 @@
 Release runs
 ============
 
-Each release run is ``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8
-SIGNOFF_CORES=4`` on a clean clone with an empty ``build/`` and the locked
-limits beside it. It synthesizes the RTL, runs the flow to GDS, writes the
+Each release run is ``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8``
+(``SIGNOFF_CORES=4`` up to release 1.3, 8 from release 1.4) on a clean
+clone with an empty ``build/`` and the locked limits beside it. It synthesizes the RTL, runs the flow to GDS, writes the
 hand-off views, runs the own checks and the read-back of the views, and then
 the whole sign-off run. The figures that it recorded are in
 ``runs/signoff.csv``.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the spare cells, the metal-only change
+stage and the clock changes of ``runs/clock_tree.rst``, built from the RTL
+with the configuration ``signoff/aquifer_dgr.toml``. ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 LAYOUT_THREADS=8`` ran on a clean
+clone of commit 71b0fa0 with an empty ``build/``, an empty home folder and
+the locked limits beside it. Its routed DEF is byte for byte that of the
+layout of commit cf35714 in the clock-tree record (later commits change only
+documents). The own checks passed (scan flush of all 18 chains on the placed
+and final netlists, four-state reset, design metrics, register fanout,
+clock tree report), as did the spare check (1,168 spares placed as listed,
+all free and tied, every site within 25 um of each kind) and the read-back
+of the hand-off views. Sign-off of the release gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=76183 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14107 wire_length_um=6.48e+05 power_mw=87.066 period_ns=0.709 setup_slack_ns=0.040289 hold_slack_ns=0.009192 timed_endpoints=73050 exceptions=8 excepted_endpoints=1496 max_delays_ns=0.709 lane_cycles_per_visibility_facet=8
+
+Summary lines of the report:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 75 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  structure    6 of 6 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 112 s
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  crossings    5 of 5 items passed, 263 s
+   PASS  lvs          7 of 7 items passed, 573 s
+   PASS  electrical   13 of 13 items passed, 790 s
+   PASS  parasitics   3 of 3 items passed, 790 s
+   PASS  slack        36 of 36 items passed, 795 s
+   PASS  corners      11 of 11 items passed, 795 s
+   PASS  equiv        6 of 6 items passed, 872 s
+   PASS  coverage     3 of 3 items passed, 1017 s
+   PASS  bench        16 of 16 items passed, 1030 s
+   PASS  rtl          7 of 7 items passed, 1196 s
+   PASS  power        4 of 4 items passed, 1207 s
+   PASS  routing      6 of 6 items passed, 1410 s
+   PASS  ir           2 of 2 items passed, 1496 s
+   PASS  macros       15 of 15 items passed, 1540 s
+   PASS  gatesim      24 of 24 items passed, 1641 s
+   PASS  exceptions   3 of 3 items passed, 2598 s
+   PASS  constrained  19 of 19 items passed, 2599 s
+   PASS  clocks       16 of 16 items passed, 2600 s
+   PASS  sdc          21 of 21 items passed, 2600 s
+   PASS  drc          3 of 3 items passed, 2610 s
+   PASS  mutants      2 of 2 items passed, 2643 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+Notes worth keeping: the rtl check rests 19 of 54,033 compare points on
+20,000 random cycles (lane adder bits); the mutants check reports the same
+two survivors as release 1.3, 96 (``aq_delay_line.sv:24``) and 98
+(``aq_regs.sv:169``), both proved not to show by ``make mutant-proof``;
+the DRC deck ran on 114 of the die's 567 windows, with 115,847 markers in 16
+rules that stock blocks break too; port skew at SS is 20.0 ps against 35.45
+ps (``u_grid_fill.input_data[212]``). No check needed an entry for the spare
+cells. The recorded figures replaced release 1.3's rows of ``aquifer_dgr``
+in ``runs/signoff.csv``; the rows of ``aquifer_dgr_eco`` stay as release 1.2
+recorded them.
+
+The same ``make signoff`` call then ran the metal-only change trial on the
+release's routed database (``make eco-trial eco-trial-check``: 4 nets
+rerouted in 19.5 s with 8 threads, spare check passed with 2 spares used)
+and the trial's configuration ``signoff/aquifer_dgr_eco_trial.toml``:
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr_eco_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check passed 5 of 5 (base layers, placement, pins, pin order and
+outline, each with 0 changes) and its goals 8 of 8 (cells added, removed,
+moved and resized all 0, 4 nets rerouted). Through the changed net, setup at
+SS went from 376.9 to 344.1 ps and hold at SS from 63.0 to 93.0 ps, and the
+block's worst slack stayed +40.3 ps at SS and +9.2 ps at FF. The trial is
+not a release: its figures went to ``runs/signoff.csv`` under the name
+``aquifer_dgr_eco_trial`` as a record of this run. The whole ``make
+signoff`` took 1 h 51 min.
+
+On the same routed DEF (the build of commit cf35714 in the working tree),
+``signoff run signoff/aquifer_dgr_batches.toml --only power`` with its own
+output folder gave 103.45 mW in the batches' window, 9.1% below the folded
+sources' 113.84 mW (release 1.3: 102.4 mW, 10.1% below), and ``make
+leakage`` gave 0.883 mW of cell leakage at SS (0.78 mW at release 1.3).
+
+Then ``signoff run signoff/aquifer_dgr.toml --release -j 8 --out
+build/signoff-release`` on the same clone and build, with the recorded
+figures in place, took 42 minutes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aquifer_dgr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.4 is signed off at commit 71b0fa0. The commits after it change
+only documents.
 
 Release 1.3
 -----------

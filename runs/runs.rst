@@ -524,3 +524,13 @@ record, named in the last column.
      - 
      - 
      - clock_tree.rst
+   * - release 1.4 run
+     - 71b0fa0
+     - sign-off
+     - +40.3
+     - 0
+     - +18.1 / +9.2
+     - 
+     - 0
+     - 32,646 (61.9%)
+     - release.rst
