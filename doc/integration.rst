@@ -140,6 +140,44 @@ written with the register clock pin that the timer chose as
 ``-reference_pin``, so the files need only the netlist and the Liberty of the
 cells and SRAMs.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with spare cells in the base layers (Spare cells
+below) and changes to the clock tree and to the grid read path's clocking
+(``runs/clock_tree.rst``), laid out anew from the RTL. ``make handoff``
+writes its views to ``build/handoff``, and a parent that takes release 1.4
+takes all ten files from there, the spare list among them. What changes for
+the parent, as measured on the release 1.4 build (``runs/release.rst``):
+
+- Function, registers (``ID`` still reads ``0xA9D0_0202``), latency,
+  throughput, ports, pins and outline: unchanged. The grid read path's E5
+  register now takes the read path's gated clock, which changes no value at
+  any port. The abstract is ``lef/aquifer_dgr.lef``, byte for byte the
+  one that release 1.3 built, and sign-off fails if the built one differs.
+- Power: 87.07 mW per tile at TT on the workload run (86.70 at release 1.3),
+  the 146 spare flops' clocks and the 1,168 spare cells' leakage included.
+- Timing views: new files, which a parent must time again. Against release
+  1.3's views, compared by the first entry of every table, the input setup
+  and hold figures at SS moved by -121 to +140 ps (``cfg_req`` needs 140 ps
+  more setup, ``fill_data[141]`` 121 ps less setup and 116 ps more hold),
+  the clock-to-output figures by -12 to +9 ps, the minimum period of
+  ``cfg_clk`` by +134 ps (820 ps) and that of ``core_clk`` by -25 ps (675
+  ps); at FF by at most 77 ps. The ``cfg_clk`` tree is 43 ps shorter at SS.
+  All stay within the port budgets below, which sign-off checks.
+- Constraints: the same budgets. The ``-reference_pin`` of the port delays
+  names ``u_cfg_port.cfg_rdata[22]$_DFF_P_/CLK`` for ``cfg_clk`` and
+  ``u_datapath.rotator.gen_iteration[0].stage.y_out[6]$_DFF_P_/CLK`` for
+  ``core_clk``, the registers that the timer picks on the new layout.
+- Netlist, GDS and SPEF: new files from the new layout, with the spare
+  cells (``spare_`` names) in them.
+- Spare list: new view ``aquifer_dgr_spares.tsv``, all 1,168 spares free.
+- Scan: the same 18 chains and ports. Chains 0 to 16 hold 1,021 or 1,022
+  ``core_clk`` flops each, 139 spare flops among them, and chain 17 holds
+  the 84 ``cfg_clk`` flops and 7 spare flops over the register port. Each
+  chain's flops and order follow the new placement and its clock leaves,
+  and chains 0, 5, 11 and 17 now invert (Scan below).
+
 Read-back
 ~~~~~~~~~
 
@@ -151,7 +189,14 @@ block's 1,471,023 routed shapes on M1 to M4; 87,512 instances in the
 netlist; the 42 timing figures at each corner within 0.73 ps (``fill_ready``
 clock-to-output at SS); 96,969 nets in each SPEF with every loaded driver
 annotated; and both constraint files read cleanly, the functional one giving
-9.8 ps of setup slack with the SS parasitics.
+9.8 ps of setup slack with the SS parasitics. In the release 1.4 run (commit
+71b0fa0) every part passed as well: 511 signal pins equal to the DEF's and
+the keep-out free of the block's 1,466,560 routed shapes on M1 to M4;
+86,898 instances in the netlist, the spare cells among them; the 42 timing
+figures at each corner within 0.45 ps (``fill_ready`` clock-to-output at
+SS); 95,479 nets in each SPEF with every loaded driver annotated; and both
+constraint files read cleanly, the functional one giving 34.3 ps of setup
+slack with the SS parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -298,19 +343,26 @@ block must allow for the insertion and skew below.
 .. list-table::
    :header-rows: 1
 
-   * - clock (release 1.3 run, commit 1d05c6f)
+   * - clock (release 1.4 run, commit 71b0fa0)
      - SS
      - FF
    * - ``core_clk`` insertion at the registers (``make clock-tree``)
-     - 378.7 to 423.7 ps, skew 44.9 ps
+     - 386.6 to 424.0 ps, skew 37.4 ps
      - not reported by this run
    * - ``core_clk`` port registers, mean and largest distance from it
        (sign-off clocks check)
-     - 387.9 ps, 28.4 ps
-     - 216.3 ps, 10.2 ps
-   * - ``cfg_clk`` insertion at the registers
-     - 193.5 to 198.9 ps, skew 5.4 ps
-     - mean 104.1 ps
+     - 397.1 ps, 20.0 ps
+     - 218.4 ps, 12.1 ps
+   * - ``cfg_clk`` insertion at the registers (``make clock-tree``)
+     - 160.7 to 167.6 ps, skew 6.9 ps
+     - port registers' mean 85.7 ps
+
+Release 1.3 (commit 1d05c6f) gave 378.7 to 423.7 ps (skew 44.9 ps) for
+``core_clk`` at SS, with its port registers within 28.4 ps of their mean of
+387.9 ps, and 193.5 to 198.9 ps for ``cfg_clk``. At release 1.4 the worst
+port register at SS is ``u_grid_fill.input_data[212]``; at FF it is the
+spare flop ``spare_11_04_flop0``, which ends a chain at the east edge and
+so counts as a port register (``runs/clock_tree.rst``).
 
 In release 1.1 (commit d172c42) ``core_clk`` reached the registers at 352.9
 to 388.1 ps at SS (skew 35.1 ps) and its port registers lay within 14.4 ps of
@@ -329,7 +381,7 @@ Power
 
 Supplies are ``VDD`` and ``VSS`` on the M8 (horizontal) and M9 (vertical)
 straps, which are the block's power pins. The figures below are from the
-release 1.3 run (commit 1d05c6f), at TT with the activity of the sustained
+release 1.4 run (commit 71b0fa0), at TT with the activity of the sustained
 workload run. The SRAM figures rest on the kit's abstract models (typical
 view only) and the block requirements' per-macro power, so every total that
 includes them is an estimate.
@@ -341,21 +393,25 @@ includes them is an estimate.
      - one tile
      - 32 tiles
    * - total power at TT, workload (estimate)
-     - 86.7 mW
-     - 2.77 W
+     - 87.07 mW
+     - 2.79 W
    * - of it leakage at TT
-     - 2.0 mW
+     - 2.07 mW
      - 66 mW
-   * - leakage of the cells at SS (``make leakage``)
-     - 0.78 mW
-     - 25 mW
+   * - leakage of the cells at SS (``make leakage`` on the same layout)
+     - 0.88 mW
+     - 28 mW
    * - static IR drop, ``VDD``
-     - 0.89% (6.2 mV)
+     - 2.20% (15.4 mV) at one BUFx24 clock buffer, 0.80% elsewhere
      -
    * - static IR drop, ``VSS``
-     - 0.65% (4.5 mV)
+     - 0.80% (5.6 mV)
      -
 
+Release 1.3 drew 86.7 mW with 0.89% of drop on ``VDD``. The worst ``VDD``
+point of release 1.4 is the tree buffer ``clkbuf_leaf_8_core_clk``
+(BUFx24), at the west end of a row beside the batch buffer's SRAM at (48.4,
+167.7) um; every instance more than 6 um from it drops 0.80% at most.
 Release 1.2 drew 102.6 mW (3.28 W for 32 tiles). Power now depends more on
 what the block does: with the datapath's clocks gated, the tile draws about
 31 mW of its own (with the SRAM figures) while no pass runs and about
@@ -418,16 +474,17 @@ the scan patterns of the tile must be generated again for the changed logic.
 Scan
 ----
 
-There are 18 chains. Chains 0 to 16 hold the 17,232 ``core_clk`` flops,
-1,013 or 1,014 each, and chain 17 holds the 84 ``cfg_clk`` flops. No chain
-mixes the clocks, so there are no lockup latches. Inside each chain the flops
-follow their clock leaves, so that a hop joins flops whose clocks arrive
-together. Chains 0, 2, 5, 8, 11 and 14 invert from ``scan_in`` to
-``scan_out``, because the scan flop has only an inverted output; the others
-do not. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
-``scan_en`` also enables every clock gate, and it must be 0 in functional
-mode. The scan flush of every chain passes on the placed and final netlists
-(release 1.3 run, commit 1d05c6f).
+There are 18 chains. Chains 0 to 16 hold the 17,232 ``core_clk`` flops and
+139 spare flops, 1,021 or 1,022 each, and chain 17 holds the 84 ``cfg_clk``
+flops and the 7 spare flops over the register port. No chain mixes the
+clocks, so there are no lockup latches. Inside each chain the flops follow
+their clock leaves, so that a hop joins flops whose clocks arrive together.
+Chains 0, 5, 11 and 17 invert from ``scan_in`` to ``scan_out``, because the
+scan flop has only an inverted output; the others do not. In shift mode
+``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` also enables
+every clock gate, and it must be 0 in functional mode. The scan flush of
+every chain passes on the placed and final netlists (release 1.4 run,
+commit 71b0fa0).
 
 Function at the ports
 ---------------------
