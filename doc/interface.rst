@@ -221,8 +221,9 @@ Registers
    * - 0x000
      - ``ID``
      - R
-     - ``0xA9D0_0202``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (2), ``[31:16]`` 0xA9D0.
-       Revision 1 (``0xA9D0_0102``, release 1.1) has no table read-back.
+     - ``0xA9D0_0302``: ``[7:0]`` row lanes (2), ``[15:8]`` revision (3), ``[31:16]`` 0xA9D0.
+       Revision 2 (``0xA9D0_0202``, releases 1.2 to 1.4) has no ``STATUS[10]``, and
+       revision 1 (``0xA9D0_0102``, release 1.1) also has no table read-back.
    * - 0x001
      - ``START``
      - W
@@ -230,7 +231,8 @@ Registers
    * - 0x002
      - ``STATUS``
      - R, W1C
-     - ``[0]`` batch running (from its ``START`` until its last output), ``[1]`` start queued, ``[8]`` record marker error, ``[9]`` fill marker error
+     - ``[0]`` batch running (from its ``START`` until its last output), ``[1]`` start queued, ``[8]`` record marker error, ``[9]`` fill marker error,
+       ``[10]`` accumulator saturated (Accumulator saturation below)
    * - 0x400 to 0x7FF
      - ``KERNEL_U``
      - R, W
@@ -249,6 +251,31 @@ Every other address and part 3 of a kernel table entry are refused with
 are not listed read as 0 and are ignored when written. A write of 1 to a
 status error bit clears it, and a write of 0 leaves it. Unused bits of a
 write to ``ID`` are ignored, and the write is refused.
+
+Accumulator saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS[10]`` tells software that a predicted visibility saturated in the
+accumulation buffer, so that the model grid was scaled too high. It is set
+when the accumulation buffer's saturating add (a facet's term into a
+visibility's running sum, ``sat(S + term, 32)`` of the design plan) saturates
+on I or on Q for a visibility whose valid marker stands at the add. The first
+facet of a visibility has no add, and an add that does not saturate leaves
+the bit as it is. The bit stays set until a write of 1 to ``STATUS[10]`` or a
+core reset. A write of 0 leaves it, and a saturation and a clear in the same
+cycle leave it set, as for the marker error bits.
+
+Counted in ``core_clk`` edges of the design plan's pipeline, the add's result
+is registered at E43. The saturation is registered at E43 beside it and the
+status bit is set at E44. A ``STATUS`` read that the core takes (the edge at
+which the register file performs it) at E45 or later returns ``[10]`` set; one
+taken at E44 or earlier does not. A write of 1 taken at edge ``t`` clears the
+bit at ``t``, and a read taken at ``t + 1`` or later returns it clear, unless an
+add's saturation registered at ``t - 1`` or later sets it again. A saturation
+registered at ``t - 1`` (its E43) and a clear taken at ``t`` (its E44) meet in
+one cycle, and the bit stays set.
+
+Revisions 1 and 2 of ``ID`` read ``STATUS[10]`` as 0 and ignore a write to it.
 
 Table words
 ~~~~~~~~~~~
@@ -357,6 +384,13 @@ Where requests meet
      - never on one bank in one cycle (consecutive visibilities alternate banks)
    * - ``STATUS`` clear and a new marker error in one cycle
      - the error is set
+   * - ``STATUS[10]`` clear and a new saturation in one cycle
+     - the bit is set
+   * - saturation after the batch's last output, or while no batch runs
+     - none: only an add with the valid marker at it sets ``STATUS[10]``,
+       so a clear in idle stays clear
+   * - core reset after a saturating batch
+     - ``STATUS[10]`` clear, as the other status bits
    * - any access while the core is in reset
      - refused with ``cfg_err``; no register or table changes
    * - access in flight when the core enters reset

@@ -270,6 +270,12 @@ first facet the sum is the facet's term; for each later facet it is
 output is ``pred_data = {S_Q, S_I}``. With ``F = 1`` the output is the term
 itself.
 
+From release 1.5 (``ID`` revision 3) an add that saturates on I or Q for a
+visibility whose valid marker stands at the add sets the sticky bit
+``STATUS[10]`` (``doc/interface.rst``, Accumulator saturation). The
+microarchitecture, made in metal on release 1.4's base layers, is in Release
+1.5 below.
+
 Pipeline and latency
 --------------------
 
@@ -862,3 +868,46 @@ database. It takes only spares within 40 um of the pins that it connects, so
 that no new wire is longer than a typical repair buffer's net, and stops
 where the change needs more. It writes the list of the spares that it used
 and the list of those still free, which replaces the hand-off list.
+
+Release 1.5: accumulator saturation in metal
+--------------------------------------------
+
+Release 1.5 adds ``STATUS[10]``, accumulator saturated, and ``ID`` revision 3
+(``doc/interface.rst``, Registers and Accumulator saturation) on the base
+layers of release 1.4, which the chip's tiles have frozen. The change is made
+only in metal, with the spare cells above, and never in ``rtl/``: the RTL
+change is ``eco/rtl.patch``, applied to a copy of the RTL of release 1.4.
+
+The RTL change says exactly what the metal change builds:
+
+- **Saturation event.** In ``aq_accumulator`` the add of each part saturates
+  when the 33-bit sum's two top bits differ (``overflow_i``, ``overflow_q``).
+  The event ``valid_e42 & (overflow_i | overflow_q)`` is registered at E43 in
+  ``saturated_e43``, a flop with no reset on the free clock beside the add.
+  The add's operands sit on stage gates with no reset and keep the last
+  visibility's values, so the event is qualified by ``valid_e42`` and by
+  nothing wider. A qualifier such as a running batch would set the bit again
+  from stale operands after a clear between passes, with no new saturation.
+  ``valid_e42`` is reset, so the event is low from the first cycle after a
+  core reset.
+- **Sticky bit.** In ``aq_regs`` the register ``saturated`` is set at the next
+  edge (E44) from ``saturated_e43``, cleared by a performed write to
+  ``STATUS`` with bit 10 set, and reset by the core reset. A set and a clear
+  in one cycle leave it set. ``STATUS[10]`` reads it.
+- **ID.** ``aq_pkg::ID_VALUE`` takes revision 3.
+
+In release 1.4's netlist the add's saturation is formed by two nets for each
+part, positive and negative overflow, each driving the 32 result muxes of its
+part. The event is formed from their complements, so each of the four nets
+gains one gate input, and the event flop takes a spare ``core_clk`` flop in
+the cluster beside the add. The sticky bit takes a spare ``core_clk`` flop in
+a cluster over the register file. The register file is about 180 um west of
+the accumulator, beyond the stage's reach, so the event is relayed to it
+through spare buffers, one cluster at a time. The read-back of bit 10 and of
+``ID[8]`` (the revision's change) joins the existing read data of the answer
+register at its D pin. ``eco/saturation.tsv`` lists the gates by spare kind
+and the nets of release 1.4's netlist that they connect, with the reason for
+each net. ``scripts/eco_bind.py`` binds each gate to a free spare of its
+kind, nearest to its pins, adds the relays, and writes the change that the
+stage reads (``flow/eco_metal.tcl``).
+
