@@ -19,22 +19,27 @@ foreach inst [$block getInsts] {
 }
 
 # The change: rows of instance, pin and net, where a net that doesn't exist yet is made and
-# '-' leaves the pin open
+# '-' leaves the pin open. A fourth column names the clock of a spare flop on its CLK row.
 set rows {}
+set clock_rows {}
 set channel [open $::env(ECO_CHANGE)]
 gets $channel header
-if {$header ne "instance\tpin\tnet"} {
-  error "$::env(ECO_CHANGE): header is not instance, pin, net"
+if {$header ni [list "instance\tpin\tnet" "instance\tpin\tnet\tclock"]} {
+  error "$::env(ECO_CHANGE): header is not instance, pin, net (, clock)"
 }
+set columns [llength [split $header \t]]
 while {[gets $channel line] >= 0} {
   if {[string trim $line] eq "" || [string match #* $line]} {
     continue
   }
   set fields [split $line \t]
-  if {[llength $fields] != 3} {
-    error "$::env(ECO_CHANGE): not three fields: $line"
+  if {[llength $fields] != $columns} {
+    error "$::env(ECO_CHANGE): not $columns fields: $line"
   }
-  lappend rows $fields
+  if {$columns == 4 && [lindex $fields 3] ne "-"} {
+    dict set clock_rows [lindex $fields 0] [lindex $fields 3]
+  }
+  lappend rows [lrange $fields 0 2]
 }
 close $channel
 if {![llength $rows]} {
@@ -83,8 +88,53 @@ dict for {name pins} $used {
   }
 }
 
+# A spare flop keeps its clock, so the change must name that clock: the clock port that its CLK
+# net is buffered from, through the tree's buffers, inverters and clock gates.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+dict for {name pins} $used {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  if {![string match *_flop* $name] || $clock_pin eq "NULL"} {
+    continue
+  }
+  if {![dict exists $clock_rows $name]} {
+    error "change uses the spare flop $name and names no clock for it"
+  }
+  set root [clock_root [$clock_pin getNet]]
+  if {$root ne [dict get $clock_rows $name]} {
+    error "change names [dict get $clock_rows $name] for the spare flop $name, which is clocked from '$root'"
+  }
+  lappend stage_notes "spare flop $name on $root"
+}
+
 # Reach: each spare stands within ECO_SPARE_REACH of the other pins of every net that the change
-# gives it, or the change is a base change.
+# gives it, or the change is a base change. A pin that stays on its net adds no wire.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -93,6 +143,10 @@ set far {}
 foreach row $rows {
   lassign $row name pin net_name
   if {![string match spare_* $name] || $net_name eq "-"} {
+    continue
+  }
+  set current [[[$block findInst $name] findITerm $pin] getNet]
+  if {$current ne "NULL" && [$current getName] eq $net_name} {
     continue
   }
   lassign [centre [[$block findInst $name] getBBox]] x y
@@ -145,12 +199,24 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 read_spef $::env(ECO_START_SPEF)
 set change_nets [lsort -unique [lmap row $rows {lindex $row 2}]]
-set slack_lines [slack_through $change_nets before]
+proc worst_lines {label} {
+  set figures {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      lappend figures [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+    }
+  }
+  return [list [format "%-8s %-40s setup SS %8s  hold SS %8s  setup FF %8s  hold FF %8s" $label "(block worst)" {*}$figures]]
+}
+set slack_lines [concat [worst_lines before] [slack_through $change_nets before]]
 
 # Rewiring inside an incremental global route. The touched nets are those that gain or lose a
 # pin; their wires go and are routed again, every other wire stays.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The change's wires stay on the layers of ECO_ROUTING_LAYERS, so the masks above them are kept.
+lassign [split [expr {[info exists ::env(ECO_ROUTING_LAYERS)] ? $::env(ECO_ROUTING_LAYERS) : \
+  "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"}] -] bottom_layer top_layer
+lappend stage_notes "routing layers $bottom_layer to $top_layer"
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 global_route -start_incremental
 set touched [dict create]
 foreach row $rows {
@@ -174,6 +240,7 @@ foreach row $rows {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
   }
+  $net setDoNotTouch 0
   $inst setDoNotTouch 0
   $iterm connect $net
   dict set touched $net_name 1
@@ -185,6 +252,8 @@ dict for {name _} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+# The detailed router must see the port pins, some of which are on M5, so its range reaches the
+# top routing layer; the global route's guides keep the change's wires in the range above.
 detailed_route -output_drc $reports/${stage}_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
@@ -292,7 +361,7 @@ if {$drc_total && ![pending routing rules]} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$stage.spef
 read_spef $::env(RESULTS_DIR)/$stage.spef
-set slack_lines [concat $slack_lines [slack_through $change_nets after]]
+set slack_lines [concat $slack_lines [worst_lines after] [slack_through $change_nets after]]
 set channel [open $reports/${stage}_change_slack.txt w]
 puts $channel [join $slack_lines \n]
 close $channel

@@ -80,6 +80,8 @@ export SPARE_CFG_AREA = 50 140 120 201.96
 export SPARE_REACH = 25
 # Largest distance from a spare to the pins that a metal-only change connects to it
 export ECO_SPARE_REACH = 40
+# Layers of a metal-only change's new wires; the masks above them stay those of the base
+export ECO_ROUTING_LAYERS = M2-M4
 
 # Placement
 export MIN_ROUTING_LAYER = M2
