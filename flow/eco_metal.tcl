@@ -212,10 +212,11 @@ set slack_lines [concat [worst_lines before] [slack_through $change_nets before]
 
 # Rewiring inside an incremental global route. The touched nets are those that gain or lose a
 # pin; their wires go and are routed again, every other wire stays.
-# The change's wires stay on the layers of ECO_ROUTING_LAYERS, so the masks above them are kept.
+# The change's wires are guided on the layers of ECO_ROUTING_LAYERS, so that few of them reach
+# the layers above.
 lassign [split [expr {[info exists ::env(ECO_ROUTING_LAYERS)] ? $::env(ECO_ROUTING_LAYERS) : \
   "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"}] -] bottom_layer top_layer
-lappend stage_notes "routing layers $bottom_layer to $top_layer"
+lappend stage_notes "guide layers $bottom_layer to $top_layer"
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 global_route -start_incremental
 set touched [dict create]
@@ -252,8 +253,8 @@ dict for {name _} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
-# The detailed router must see the port pins, some of which are on M5, so its range reaches the
-# top routing layer; the global route's guides keep the change's wires in the range above.
+# The detailed router keeps the whole range: below the layers of the base's wires it would take
+# those wires up and route the block again. The guides keep most of the change below M5.
 detailed_route -output_drc $reports/${stage}_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 

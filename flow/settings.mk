@@ -80,7 +80,7 @@ export SPARE_CFG_AREA = 50 140 120 201.96
 export SPARE_REACH = 25
 # Largest distance from a spare to the pins that a metal-only change connects to it
 export ECO_SPARE_REACH = 40
-# Layers of a metal-only change's new wires; the masks above them stay those of the base
+# Layers of the global route's guides for a metal-only change's wires
 export ECO_ROUTING_LAYERS = M2-M4
 
 # Placement
