@@ -2,7 +2,8 @@
 
 Everything is computed on plain Python integers, so the only places where bits are lost are the
 rne and sat calls at the rounding points of the design plan. predict() takes the table, record and
-fill words as they cross the ports and returns the pred_data words of one batch.
+fill words as they cross the ports and returns the pred_data words of one batch. run_batch() also
+gives the saturating adds, which set STATUS[10] from release 1.5.
 """
 
 from typing import NamedTuple
@@ -310,6 +311,10 @@ def accumulate(total, term):
     return sat(total + term, OUTPUT_WIDTH)
 
 
+def saturates(total, term):
+    return not in_range(total + term, OUTPUT_WIDTH)
+
+
 def pack_output(i_value, q_value):
     return (to_unsigned(q_value, 32) << 32) | to_unsigned(i_value, 32)
 
@@ -329,12 +334,32 @@ def visibility_term(record, facet, tile, table_u, table_v):
     return rotate(round_to_cordic(sum_re), round_to_cordic(sum_im), phase_value)
 
 
-def predict(kernel_u, kernel_v, facets, records, tiles, L, F):
-    """pred_data words of one batch.
+class SaturatingAdd(NamedTuple):
+    facet: int
+    index: int
+    on_i: bool
+    on_q: bool
+
+
+class BatchResult(NamedTuple):
+    outputs: list
+    adds: list
+
+    @property
+    def saturated(self):
+        return bool(self.adds)
+
+    def saturating_facets(self):
+        return sorted({add.facet for add in self.adds})
+
+
+def run_batch(kernel_u, kernel_v, facets, records, tiles, L, F):
+    """pred_data words of one batch and its saturating adds.
 
     kernel_u and kernel_v are 256 table words of 96 bits, facets the facet table words of 256 bits
     (at least F), records the L record words of 64 bits, and tiles the fill beats of the batch's
-    F tiles in pass order, 512 words of 256 bits each.
+    F tiles in pass order, 512 words of 256 bits each. An add is listed when its sum leaves 32 bits
+    on I or Q. The first facet of a visibility has no add, so it is never listed.
     """
     if not 1 <= L <= MAX_BATCH or not 1 <= F <= MAX_FACETS:
         raise ValueError("L must be 1 to 512 and F 1 to 64")
@@ -348,6 +373,7 @@ def predict(kernel_u, kernel_v, facets, records, tiles, L, F):
     batch = [decode_record(word) for word in records[:L]]
 
     totals = [(0, 0)] * L
+    adds = []
     for facet_index in range(F):
         facet = decode_facet(facets[facet_index])
         tile = decode_tile(tiles[facet_index])
@@ -355,11 +381,20 @@ def predict(kernel_u, kernel_v, facets, records, tiles, L, F):
             term_i, term_q = visibility_term(record, facet, tile, table_u, table_v)
             if facet_index == 0:
                 totals[index] = (term_i, term_q)
-            else:
-                total_i, total_q = totals[index]
-                totals[index] = (accumulate(total_i, term_i), accumulate(total_q, term_q))
+                continue
+            total_i, total_q = totals[index]
+            on_i = saturates(total_i, term_i)
+            on_q = saturates(total_q, term_q)
+            if on_i or on_q:
+                adds.append(SaturatingAdd(facet_index, index, on_i, on_q))
+            totals[index] = (accumulate(total_i, term_i), accumulate(total_q, term_q))
 
-    return [pack_output(total_i, total_q) for total_i, total_q in totals]
+    return BatchResult([pack_output(total_i, total_q) for total_i, total_q in totals], adds)
+
+
+def predict(kernel_u, kernel_v, facets, records, tiles, L, F):
+    """pred_data words of one batch, with the arguments of run_batch()."""
+    return run_batch(kernel_u, kernel_v, facets, records, tiles, L, F).outputs
 
 
 def compare_outputs(expected, observed):

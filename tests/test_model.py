@@ -1,5 +1,6 @@
 """Unit tests of the reference model."""
 
+import functools
 import math
 import random
 import sys
@@ -12,9 +13,11 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import aquifer_model as model  # noqa: E402
+from model import make_saturation_vectors  # noqa: E402
 from model import make_vectors  # noqa: E402
 
 CASES = Path(__file__).resolve().parent / "cases" / "model"
+SATURATION_CASES = Path(__file__).resolve().parent / "cases" / "saturation"
 TURN = 1 << 32
 PAD = 40
 
@@ -376,6 +379,90 @@ def test_predict_saturates_running_sum():
     assert total == (2**31 - 1, 2**31 - 1)
 
 
+# Accumulator saturation flag
+
+def test_saturates_only_when_the_sum_leaves_32_bits():
+    top = 2**31 - 1
+    bottom = -2**31
+    assert not model.saturates(top - 1, 1)
+    assert model.saturates(top, 1)
+    assert model.saturates(top - 5, 6)
+    assert not model.saturates(bottom + 1, -1)
+    assert model.saturates(bottom, -1)
+    assert not model.saturates(top, -1)
+    assert not model.saturates(bottom, top)
+    assert model.saturates(top, top) and model.saturates(bottom, bottom)
+
+
+def test_run_batch_matches_predict():
+    generator = random.Random(45)
+    batch = random_batch(generator, 10, 3)
+    result = model.run_batch(*batch, 10, 3)
+    assert result.outputs == model.predict(*batch, 10, 3)
+    assert not result.saturated and result.adds == []
+
+
+def test_saturating_adds_of_a_full_scale_batch():
+    # each term is a little below -2^27 on both parts, so the add of facet 15 passes -2^31
+    result = model.run_batch(*full_scale_batch(20, 0), 1, 20)
+    assert result.saturated
+    assert result.saturating_facets() == [15, 16, 17, 18, 19]
+    assert all(add.index == 0 and add.on_i and add.on_q for add in result.adds)
+    assert not model.run_batch(*full_scale_batch(15, 0), 1, 15).saturated
+
+
+def test_first_facet_is_never_an_add():
+    assert not model.run_batch(*full_scale_batch(1, 0), 1, 1).saturated
+    assert min(add.facet for add in model.run_batch(*full_scale_batch(30, 0), 1, 30).adds) > 0
+
+
+@functools.lru_cache(maxsize=None)
+def saturation_build():
+    return make_saturation_vectors.build_batches()
+
+
+def saturation_batches():
+    return saturation_build()[3]
+
+
+def test_saturation_batches_saturate_on_one_part():
+    batches = {batch["name"]: batch for batch in saturation_batches()}
+    for name, on_i in (("q_positive", False), ("q_negative", False), ("i_positive", True), ("i_negative", True)):
+        adds = batches[name]["result"].adds
+        assert [(add.facet, add.index) for add in adds] == [(11, 2)], name
+        assert all(add.on_i == on_i and add.on_q != on_i for add in adds), name
+
+    # the last visibility saturates, so the add's operands are left overflowing
+    for name in ("q_positive", "q_negative", "i_positive", "i_negative", "sweep"):
+        batch = batches[name]
+        last = batch["result"].adds[-1]
+        assert (last.facet, last.index) == (len(batch["cells"]) - 1, len(batch["records"]) - 1), name
+
+    sweep = batches["sweep"]["result"]
+    assert sweep.saturating_facets() == list(range(11, len(batches["sweep"]["cells"])))
+    assert len(sweep.adds) == len(sweep.saturating_facets())
+
+
+def test_near_miss_and_first_facet_batches_stay_clear():
+    batches = {batch["name"]: batch for batch in saturation_batches()}
+    assert not batches["first_facet"]["result"].saturated
+    near_miss = batches["near_miss"]["result"]
+    assert not near_miss.saturated
+    (_, q_first), (i_second, _) = [model.unpack_output(word) for word in near_miss.outputs]
+    assert 2**31 - 2**23 < q_first < 2**31
+    assert -2**31 <= i_second < -2**31 + 2**23
+
+    # one more step of the last cell pushes both over
+    records = batches["near_miss"]["records"]
+    cells = list(batches["near_miss"]["cells"])
+    re, _ = model.decode_cell(cells[-1])
+    cells[-1] = model.encode_cell(re + 1, re + 1)
+    kernel_u, kernel_v, facets, _ = saturation_build()
+    tiles = [make_saturation_vectors.constant_tile(cell) for cell in cells]
+    result = model.run_batch(kernel_u, kernel_v, facets, records, tiles, len(records), len(cells))
+    assert {(add.index, add.on_i, add.on_q) for add in result.adds} == {(0, False, True), (1, True, False)}
+
+
 # Whole batch
 
 def random_batch(generator, length, facet_count):
@@ -565,3 +652,42 @@ def test_comparison_catches_one_wrong_value():
     assert mismatches == [(5, expected[5], wrong[5])]
     assert model.compare_outputs(expected, list(expected)) == []
     assert model.compare_outputs(expected, expected[:-1]) == [(len(expected) - 1, expected[-1], None)]
+
+
+def read_saturation_cases():
+    return {name: make_vectors.read_memh(SATURATION_CASES / f"{name}.memh") for name in make_saturation_vectors.DIGITS}
+
+
+def test_saturation_files_are_current_and_well_formed():
+    built = make_saturation_vectors.build_files()
+    for name, digits in make_saturation_vectors.DIGITS.items():
+        lines = (SATURATION_CASES / f"{name}.memh").read_text().splitlines()
+        assert lines[0] == make_saturation_vectors.HEADER
+        assert all(len(line) == digits for line in lines[1:])
+        assert make_vectors.read_memh(SATURATION_CASES / f"{name}.memh") == built[name]
+
+
+def test_saturation_files_match_model():
+    cases = read_saturation_cases()
+    assert len(cases["kernel_u"]) == len(cases["kernel_v"]) == 256
+    assert len(cases["facets"]) == 64
+    first_record = first_pass = 0
+    flags = []
+    for params in cases["params"]:
+        length = (params >> 16) + 1
+        facet_count = (params & 0xFFFF) + 1
+        records = cases["records"][first_record:first_record + length]
+        cells = cases["cells"][first_pass:first_pass + facet_count]
+        tiles = [make_saturation_vectors.constant_tile(cell) for cell in cells]
+        result = model.run_batch(cases["kernel_u"], cases["kernel_v"], cases["facets"], records, tiles, length,
+                                 facet_count)
+        assert result.outputs == cases["expected"][first_record:first_record + length]
+        passes = cases["saturation"][first_pass:first_pass + facet_count]
+        assert [facet for facet, word in enumerate(passes) if word] == result.saturating_facets()
+        assert [model.decode_record(word).last for word in records] == [False] * (length - 1) + [True]
+        flags.append(result.saturated)
+        first_record += length
+        first_pass += facet_count
+    assert first_record == len(cases["records"]) == len(cases["expected"])
+    assert first_pass == len(cases["cells"]) == len(cases["saturation"])
+    assert flags == [True, True, True, True, False, False, True]
