@@ -9,7 +9,8 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all spare-check leakage bench mutants mutant-proof mutant-proof-markers batch-window early model-test layout equiv ci signoff signoff-record clean
+.PHONY: all spare-check base-check leakage bench saturation-bench mutants mutant-proof mutant-proof-markers batch-window early \
+  model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
 
@@ -20,7 +21,8 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
 
-# Metal-only change on the routed database, tried once on a change that keeps the function
+# Metal-only changes on the routed database: the trial on a change that keeps the function, and
+# release 1.5
 include tools/eco.mk
 
 # Own design checks on the synthesized netlist and the routed layout
@@ -34,6 +36,12 @@ equiv: synth-equiv final-equiv
 # Testbench on the RTL, then mutants and coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Testbench on the patched RTL of release 1.5
+SATURATION_CONFIG := signoff/aquifer_dgr_saturation.toml
+
+saturation-bench: $(SAT_DIR)/design.json
+	signoff run $(SATURATION_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-saturation-bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-mutants
@@ -111,6 +119,11 @@ spare-check: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v
 	python3 scripts/check_spares.py --netlist $(RESULTS_DIR)/$(DESIGN_NAME)_final.v --def $(FINAL_DEF) \
 	  --list $(RESULTS_DIR)/4_spares.tsv --settings flow/settings.mk
 
+# Routed DEF and GDS against those of release 1.4, whose base layers the chip has frozen. The GDS
+# is compared with its write dates set to zero.
+base-check: $(BUILD)/layout/8_route.odb $(BUILD)/layout/$(DESIGN_NAME).gds scripts/check_base.py eco/base_1_4.sha256
+	python3 scripts/check_base.py --reference eco/base_1_4.sha256 --layout $(BUILD)/layout
+
 # Leakage of the routed netlist at SS, which the power check (at TT) does not give
 leakage: $(RESULTS_DIR)/$(DESIGN_NAME)_final.v flow/leakage.tcl
 	LEAKAGE_NETLIST=$< openroad -no_splash -exit flow/leakage.tcl > $(RESULTS_DIR)/leakage.log 2>&1 \
@@ -129,24 +142,31 @@ model-test:
 # route and GDS with its gates, the early run on the placed design, the floorplan and scan
 # check, the spare cells, the final netlist against the RTL, the proofs for the surviving mutants
 # of the register port and the marker delay line, the batches' window of the power configuration,
-# and the metal-only change trial with its route gates and the spare check on its layout
+# the base layers against release 1.4, and release 1.5: its stage with the route gates, the spare
+# check on its layout and that check's failure without the used list, the patched bench, and the
+# final netlist against the patched RTL
 ci: model-test bench mutants mutant-proof batch-window route gds early layout_check spare-check final-equiv \
-  eco-trial-check
+  base-check saturation-route saturation-check saturation-check-unlisted saturation-bench saturation-final-equiv
 
-# The whole level and the whole sign-off run, then the metal-only change trial and its own
-# configuration. Own checks and the read-back of the hand-off views run first and their result is
-# kept, so that the sign-off runs go ahead and make still fails on a miss of any of them.
+# The whole level and the whole sign-off run of the base layout, then release 1.5 on it: the base
+# check, the stage with its GDS and hand-off views, its own checks, spare checks and read-back, and
+# its own configuration. Each check's result is kept, so that the sign-off runs go ahead and make
+# still fails on a miss of any of them. Without the stage's layout release 1.5 is not checked further.
 # SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG := signoff/aquifer_dgr_eco_trial.toml
 
 signoff: route gds handoff
 	status=0; $(MAKE) own-checks || status=1; \
 	$(MAKE) spare-check || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
-	$(MAKE) eco-trial eco-trial-check || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-eco-trial || status=1; \
+	$(MAKE) base-check || status=1; \
+	if $(MAKE) saturation-handoff; then \
+	  $(MAKE) saturation-check saturation-check-unlisted || status=1; \
+	  $(MAKE) saturation-own-checks || status=1; \
+	  $(MAKE) saturation-handoff-check || status=1; \
+	  signoff run $(SATURATION_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-saturation || status=1; \
+	else status=1; fi; \
 	exit $$status
 
 signoff-record:
@@ -156,4 +176,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
 	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
 	  $(BUILD)/mutant_proof $(BUILD)/mutant_proof_markers $(BUILD)/batch_window $(BUILD)/eco_trial \
-	  $(BUILD)/signoff-eco-trial
+	  $(BUILD)/signoff-eco-trial $(BUILD)/saturation $(BUILD)/signoff-saturation $(BUILD)/signoff-saturation-bench

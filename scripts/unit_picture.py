@@ -21,11 +21,19 @@ COLOURS = {
     "sram": 0x9E9E9E,
     "channel": 0x424242,
     "keep-out": 0xD32F2F,
+    "outlined": 0xFFFFFF,
     "marked": 0xFFFFFF,
 }
-UNITS = [kind for kind in COLOURS if kind not in ("sram", "channel", "keep-out", "marked")]
+UNITS = [kind for kind in COLOURS if kind not in ("sram", "channel", "keep-out", "outlined", "marked")]
 # A marked cell is drawn at least this wide and high (nm), so that one cell shows at the picture's scale
 MARK_SIZE = 1200
+
+
+def mark(box):
+    centre = box.center()
+    half_x = max(box.width(), MARK_SIZE) // 2
+    half_y = max(box.height(), MARK_SIZE) // 2
+    return db.Box(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y)
 
 
 def main():
@@ -34,6 +42,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--marked-label", default="marked", help="legend of the marked cells")
+    parser.add_argument("--outlined", help="boxes file whose marked cells are outlined as groups (spare clusters)")
+    parser.add_argument("--outlined-label", default="outlined", help="legend of the outlined groups")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -61,11 +71,7 @@ def main():
                 sums[1] += box.center().y
                 sums[2] += 1
             elif kind == "marked":
-                centre = box.center()
-                half_x = max(box.width(), MARK_SIZE) // 2
-                half_y = max(box.height(), MARK_SIZE) // 2
-                top.shapes(layers[kind]).insert(db.Box(centre.x - half_x, centre.y - half_y,
-                                                       centre.x + half_x, centre.y + half_y))
+                top.shapes(layers[kind]).insert(mark(box))
                 marked += 1
             elif kind in ("sram", "channel", "keep-out"):
                 top.shapes(layers[kind]).insert(box)
@@ -82,6 +88,21 @@ def main():
 
     if die is None:
         sys.exit("unit_picture: no die box")
+
+    # Marked cells of the second file, merged where their marks touch, drawn as outlines
+    groups = 0
+    if args.outlined:
+        region = db.Region()
+        with open(args.outlined) as stream:
+            for row in csv.DictReader(stream, delimiter="\t"):
+                if row["kind"] == "marked":
+                    region.insert(mark(db.Box(int(row["x1"]), int(row["y1"]), int(row["x2"]), int(row["y2"]))))
+        if region.is_empty():
+            sys.exit(f"unit_picture: {args.outlined} marks no cell")
+        for polygon in region.merged().each():
+            top.shapes(layers["outlined"]).insert(polygon)
+            groups += 1
+
     missing = [unit for unit in UNITS if unit != "other" and unit not in centres]
     if missing:
         sys.exit(f"unit_picture: no cells for {', '.join(missing)}")
@@ -99,15 +120,20 @@ def main():
         text.size = 4000
         text.valign = db.VAlign.VAlignCenter
         top.shapes(labels).insert(text)
+    marks = []
+    if groups:
+        marks.append(("outlined", f"{args.outlined_label} ({groups})"))
     if marked:
-        x = die.left
+        marks.append(("marked", f"{args.marked_label} ({marked} cells)"))
+    for number, (kind, legend) in enumerate(marks):
+        x = die.left + number * 138000
         y = die.bottom - 40000
-        top.shapes(layers["marked"]).insert(db.Box(x, y - 3000, x + 7000, y + 3000))
-        text = db.Text(f"{args.marked_label} ({marked} cells)", db.Trans(db.Vector(x + 10000, y)))
+        top.shapes(layers[kind]).insert(db.Box(x, y - 3000, x + 7000, y + 3000))
+        text = db.Text(legend, db.Trans(db.Vector(x + 10000, y)))
         text.size = 4000
         text.valign = db.VAlign.VAlignCenter
         top.shapes(labels).insert(text)
-    frame = db.Box(die.left - 4000, die.bottom - (48000 if marked else 38000), die.right + 4000, die.top + 4000)
+    frame = db.Box(die.left - 4000, die.bottom - (48000 if marks else 38000), die.right + 4000, die.top + 4000)
 
     view = lay.LayoutView()
     view.show_layout(layout, True)
@@ -117,8 +143,8 @@ def main():
         node.source = f"{layout.get_info(layers[kind]).layer}/0"
         node.fill_color = colour
         node.frame_color = colour
-        node.dither_pattern = 5 if kind in ("sram", "keep-out") else 0
-        node.width = 0
+        node.dither_pattern = {"sram": 5, "keep-out": 5, "outlined": 1}.get(kind, 0)
+        node.width = 2 if kind == "outlined" else 0
         view.insert_layer(view.end_layers(), node)
     for layer, colour in ((100, 0xFFFFFF), (101, 0xFFFFFF)):
         node = lay.LayerPropertiesNode()
