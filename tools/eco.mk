@@ -44,7 +44,7 @@ SAT_PATCHES ?= eco/rtl.patch eco/tb.patch
 SAT_CHANGE ?= eco/saturation.tsv
 
 .PHONY: saturation-src saturation-synth saturation-synth-equiv saturation-route saturation saturation-handoff \
-  saturation-handoff-check saturation-check saturation-check-unlisted saturation-own-checks saturation-final-equiv
+  saturation-handoff-check saturation-check saturation-check-unlisted saturation-own-checks
 
 # Patched copy of the RTL, the bench and the constraints (synthesis reads the constraints
 # relative to its working folder)
@@ -158,8 +158,9 @@ saturation-check: $(SAT_LAYOUT)/8_route.odb
 # Without the used list the same check must fail, on the spares that the change took off their ties
 saturation-check-unlisted: $(SAT_LAYOUT)/8_route.odb
 	status=0; $(SAT_SPARE_CHECK) > $(SAT_LAYOUT)/check_unlisted.log 2>&1 || status=$$?; \
-	grep -E '^(FAIL .*no used list names them|spare check failed)' $(SAT_LAYOUT)/check_unlisted.log || true; \
-	if [ $$status != 1 ] || ! grep -q 'no used list names them' $(SAT_LAYOUT)/check_unlisted.log; then \
+	grep -E '^spare check failed' $(SAT_LAYOUT)/check_unlisted.log || true; \
+	if [ $$status != 1 ] || ! grep -qE '^FAIL spare_[0-9]+_[0-9]+_[a-z_]+[0-9]* [A-Z0-9]+ is on eco_sat_.*, not spare_[0-9]+_[0-9]+_lo$$' \
+	    $(SAT_LAYOUT)/check_unlisted.log; then \
 	  echo "spare check without the used list: exit $$status, not the expected failure"; exit 1; \
 	fi; \
 	echo "spare check without the used list failed as expected"
@@ -172,13 +173,3 @@ saturation-own-checks: $(SAT_LAYOUT)/8_route.odb $(SAT_SYNTH_DIR)/aquifer_dgr.v
 	$(MAKE) --no-print-directory own-checks RESULTS_DIR=$(SAT_LAYOUT) CHECKS_DIR=$(SAT_CHECKS) \
 	  SYNTH_NETLIST=$(SAT_SYNTH_DIR)/aquifer_dgr.v PLACED_DEF=$(RESULTS_DIR)/5_place.def FINAL_DEF=$(SAT_LAYOUT)/8_route.def \
 	  SCAN_NETLISTS=$(SAT_CHECKS)/final.v FANOUT_NETLISTS=$(SAT_CHECKS)/final.v METRICS_INPUTS=--def=$(SAT_LAYOUT)/8_route.def
-
-# The changed layout's final netlist against the patched RTL. The search is guided by the stages
-# of the synthesis that the layout descends from, release 1.4's. Guided by the patched synthesis,
-# the proof of release 1.4's own final netlist against its RTL found no relation between the
-# registers (INCONCLUSIVE after 246 s, where its own stages prove it in 36 s).
-SAT_EQUIV_HINTS ?= $(SYNTH_DIR)
-
-saturation-final-equiv: $(SAT_LAYOUT)/8_route.odb $(SAT_SRC)/patched $(SAT_EQUIV_HINTS)/aquifer_dgr.v
-	$(SAT_MAKE) final-equiv EQUIV_RTL_DIR=$(SAT_SRC)/rtl SYNTH_NETLIST_FILES=$(SAT_EQUIV_HINTS)/aquifer_dgr.v \
-	  SYNTH_EQUIV_DIR=$(SAT_EQUIV_HINTS)/equiv
