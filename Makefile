@@ -9,7 +9,7 @@ THREADS ?= 4
 SIGNOFF_CONFIG := signoff/aquifer_dgr.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: all spare-check base-check leakage bench saturation-bench mutants mutant-proof mutant-proof-markers batch-window early \
+.PHONY: all spare-check base-check leakage bench saturation-bench saturation-equiv mutants mutant-proof mutant-proof-markers batch-window early \
   model-test layout equiv ci signoff signoff-record clean
 
 all: route gds
@@ -42,6 +42,10 @@ SATURATION_CONFIG := signoff/aquifer_dgr_saturation.toml
 
 saturation-bench: $(SAT_DIR)/design.json
 	signoff run $(SATURATION_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-saturation-bench
+
+# Final netlist of the changed layout against the patched synthesis
+saturation-equiv: $(SAT_DIR)/design.json $(SAT_SYNTH_DIR)/aquifer_dgr.v $(SAT_LAYOUT)/8_route.odb
+	signoff run $(SATURATION_CONFIG) --only equiv -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-saturation-equiv
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants,coverage --out $(BUILD)/signoff-mutants
@@ -144,9 +148,9 @@ model-test:
 # of the register port and the marker delay line, the batches' window of the power configuration,
 # the base layers against release 1.4, and release 1.5: its stage with the route gates, the spare
 # check on its layout and that check's failure without the used list, the patched bench, and the
-# final netlist against the patched RTL
+# final netlist against the patched synthesis
 ci: model-test bench mutants mutant-proof batch-window route gds early layout_check spare-check final-equiv \
-  base-check saturation-route saturation-check saturation-check-unlisted saturation-bench saturation-final-equiv
+  base-check saturation-route saturation-check saturation-check-unlisted saturation-bench saturation-equiv
 
 # The whole level and the whole sign-off run of the base layout, then release 1.5 on it: the base
 # check, the stage with its GDS and hand-off views, its own checks, spare checks and read-back, and
@@ -176,4 +180,5 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/checks $(BUILD)/handoff \
 	  $(BUILD)/signoff-bench $(BUILD)/signoff-mutants $(BUILD)/signoff-early $(BUILD)/signoff \
 	  $(BUILD)/mutant_proof $(BUILD)/mutant_proof_markers $(BUILD)/batch_window $(BUILD)/eco_trial \
-	  $(BUILD)/signoff-eco-trial $(BUILD)/saturation $(BUILD)/signoff-saturation $(BUILD)/signoff-saturation-bench
+	  $(BUILD)/signoff-eco-trial $(BUILD)/saturation $(BUILD)/signoff-saturation $(BUILD)/signoff-saturation-bench \
+	  $(BUILD)/signoff-saturation-equiv
