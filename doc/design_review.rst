@@ -11,8 +11,10 @@ check, and R16 to R22 from the review of the table read-back of release 1.2
 (Interface, "Table read-back"), made by a reader who had no part in the
 change, with each case worked through in simulation of the changed RTL. Rows
 R23 to R27 come from the review of the plan for the clock gating of release
-1.3 (runs/power.rst), and S1 to S5 from the review of the plan for the spare
-cells and the metal-only change stage of release 1.4 (runs/spares.rst).
+1.3 (runs/power.rst), S1 to S5 from the review of the plan for the spare
+cells and the metal-only change stage of release 1.4 (runs/spares.rst), and
+M1 to M5 from the review of the plan for the accumulator saturation bit of
+release 1.5, made in metal on release 1.4 (runs/saturation.rst).
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +369,58 @@ cells and the metal-only change stage of release 1.4 (runs/spares.rst).
      - CI on a clean clone passed in 30 min 18 s, of which the trial took
        about 30 s, and the CI run of 093ae08 in 32 min 34 s: CI stays above
        its aim, though not because of the trial (runs/spares.rst, CI time).
+   * - M1
+     - A patch that only adds to the bench fails every run that reads ID or
+       STATUS
+     - high
+     - The locked bench checks ID against revision 2 and every STATUS read
+       against bits 0, 1, 8 and 9, so revision 3 and a set STATUS[10] fail
+       it.
+     - eco/tb.patch edits exactly those checks (the ID value, the STATUS
+       mask and the saturation bit that the STATUS checks expect from the
+       model) and adds the new cases to existing runs.
+     - The patched bench on the patched RTL and on both netlists, with the
+       list of edited checks in runs/saturation.rst.
+   * - M2
+     - An event not qualified by the valid marker undoes every clear
+     - high
+     - The add's operands sit on gates with no reset and keep the last
+       visibility's values. An event taken from them alone, or qualified by
+       a running batch, sets the bit again after a clear in idle or after a
+       core reset, until the next visibility.
+     - The event is ``valid_e42 & (overflow_i | overflow_q)`` and nothing
+       wider, in the RTL patch and in the metal change alike.
+     - The bench's clear in idle after a saturating batch and its core
+       reset after one; equiv and rtl on the changed layout.
+   * - M3
+     - The binding takes a ``cfg_clk`` spare flop for a ``core_clk``
+       register
+     - high
+     - The seven clusters over the register port hold ``cfg_clk`` spare
+       flops. The sticky bit is bound there, beside the register file, and
+       would cross clocks with no synchronizer.
+     - The change names each flop's clock. The binding takes only spares of
+       that clock from the spare list, and the stage traces each used spare
+       flop's clock pin to its port and refuses a mismatch.
+     - The stage refused a ``cfg_clk`` flop named as ``core_clk`` (seen to
+       fail once, runs/saturation.rst), and the crossings and equiv checks
+       of the release.
+   * - M4
+     - "The base is 1.4's" rests on the flow repeating itself
+     - medium
+     - No checksum of release 1.4's routed database was recorded, so a
+       rebuild that differs (tools, thread count) would go unnoticed and the
+       change would be made on a base the chip doesn't have.
+     - The checksums of release 1.4's routed DEF and GDS (the GDS without
+       its write dates) were taken from the release build before the change
+       and are in eco/base_1_4.sha256. ``make base-check`` compares the
+       rebuilt base with them.
+     - ``make base-check`` in CI and in ``make signoff``.
+   * - M5
+     - CI never proves the released netlist, and is already above its aim
+     - medium
+     - CI ran the trial's stage but not its equivalence proof, and took
+       32 min 34 s at release 1.4.
+     - CI runs the change stage and the proof of its final netlist against
+       the patched synthesis, and the CI time is recorded against its aim.
+     - CI (``make ci``) and the CI time in runs/saturation.rst.

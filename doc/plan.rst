@@ -899,15 +899,37 @@ The RTL change says exactly what the metal change builds:
 In release 1.4's netlist the add's saturation is formed by two nets for each
 part, positive and negative overflow, each driving the 32 result muxes of its
 part. The event is formed from their complements, so each of the four nets
-gains one gate input, and the event flop takes a spare ``core_clk`` flop in
-the cluster beside the add. The sticky bit takes a spare ``core_clk`` flop in
-a cluster over the register file. The register file is about 180 um west of
-the accumulator, beyond the stage's reach, so the event is relayed to it
-through spare buffers, one cluster at a time. The read-back of bit 10 and of
-``ID[8]`` (the revision's change) joins the existing read data of the answer
-register at its D pin. ``eco/saturation.tsv`` lists the gates by spare kind
-and the nets of release 1.4's netlist that they connect, with the reason for
-each net. ``scripts/eco_bind.py`` binds each gate to a free spare of its
-kind, nearest to its pins, adds the relays, and writes the change that the
-stage reads (``flow/eco_metal.tcl``).
+gains one gate input: a NAND2 for each part and an OA21 with the valid
+marker, two gates to the event flop, because the overflow nets end the add's
+longest paths. The event flop takes a spare ``core_clk`` flop in the cluster
+beside the add. The sticky bit takes a spare ``core_clk`` flop in a cluster
+over the register file, with an OA21 ahead of it that the event reaches last.
+The read-back of bit 10 and of ``ID[8]`` (the revision's change) joins the
+existing read data of the answer register at its D pin with an AO21 each.
+
+``eco/saturation.tsv`` lists the gates by spare kind and the nets of release
+1.4's netlist that they connect, with the reason for each net. Two nets that
+the change needs exist in that netlist only in forms that are no use to it:
+the ID read is formed from the performed read of ID, START or STATUS and the
+two low address bits, and the core reset is taken from the leaf of its tree
+beside the register file. ``scripts/eco_bind.py`` binds each gate to the free
+spare of its kind with the least wire to its pins and its placed neighbours,
+takes a flop only from the spares of the clock that the change names, and
+writes the change that the stage reads (``flow/eco_metal.tcl``). The stage
+refuses a spare flop whose clock pin is not fed from that clock.
+
+The register file is about 200 um west of the accumulator. The reach rule
+stays at 40 um, and a net beyond it is relayed through spare inverters and
+buffers, one cluster at a time, because a relay of single inverters is faster
+than the cluster's buffer and the spare clusters are 22.4 um apart. The event
+takes 10 hops (an odd count of inverters, as the flop's output is the event's
+complement), and ``req_wdata[10]`` takes 3 to the clear's gate.
+
+The change's wires are guided by the global route on M2 to M4. The detailed
+router keeps its whole range, M2 to M7: with its top layer set below the
+base's wires it took those wires up and routed the whole block again, so it
+can't be held to fewer layers than the base uses. It takes a few vias and
+wires of the change up to M5, M6 and M7 where M2 to M4 are full, so the
+change's masks are M1 to M7 and their vias. M8 and M9 with V7 and V8 (the
+power grid) are unchanged, and the release's configuration freezes them.
 
