@@ -29,10 +29,10 @@ UNITS = [kind for kind in COLOURS if kind not in ("sram", "channel", "keep-out",
 MARK_SIZE = 1200
 
 
-def mark(box):
+def mark(box, size=MARK_SIZE):
     centre = box.center()
-    half_x = max(box.width(), MARK_SIZE) // 2
-    half_y = max(box.height(), MARK_SIZE) // 2
+    half_x = max(box.width(), size) // 2
+    half_y = max(box.height(), size) // 2
     return db.Box(centre.x - half_x, centre.y - half_y, centre.x + half_x, centre.y + half_y)
 
 
@@ -42,6 +42,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--marked-label", default="marked", help="legend of the marked cells")
+    parser.add_argument("--marked-size", type=float, default=MARK_SIZE / 1000, help="least side of a mark, um")
     parser.add_argument("--outlined", help="boxes file whose marked cells are outlined as groups (spare clusters)")
     parser.add_argument("--outlined-label", default="outlined", help="legend of the outlined groups")
     args = parser.parse_args()
@@ -71,7 +72,7 @@ def main():
                 sums[1] += box.center().y
                 sums[2] += 1
             elif kind == "marked":
-                top.shapes(layers[kind]).insert(mark(box))
+                top.shapes(layers[kind]).insert(mark(box, round(args.marked_size * 1000)))
                 marked += 1
             elif kind in ("sram", "channel", "keep-out"):
                 top.shapes(layers[kind]).insert(box)
