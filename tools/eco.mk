@@ -119,7 +119,7 @@ $(SAT_LAYOUT)/$(DESIGN_NAME)_spares.png: $(SAT_LAYOUT)/8_route.odb $(RESULTS_DIR
 	    openroad -no_splash -exit flow/unit_boxes.tcl > $(SAT_LAYOUT)/logs/8_route_spares_$$group.log 2>&1; \
 	done
 	$(PYTHON_EXE) scripts/unit_picture.py $(SAT_LAYOUT)/spare_boxes_taken.tsv $@ --width 900 \
-	  --marked-label "spares taken by the change" --outlined $(SAT_LAYOUT)/spare_boxes_listed.tsv \
+	  --marked-label "spares taken by the change" --marked-size 3.6 --outlined $(SAT_LAYOUT)/spare_boxes_listed.tsv \
 	  --outlined-label "spare clusters"
 
 # Spares of the hand-off: those left free by the change
