@@ -178,6 +178,43 @@ the parent, as measured on the release 1.4 build (``runs/release.rst``):
   chain's flops and order follow the new placement and its clock leaves,
   and chains 0, 5, 11 and 17 now invert (Scan below).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is release 1.4 with ``STATUS[10]``, accumulator saturated, and
+``ID`` revision 3 (``doc/interface.rst``, Registers and Accumulator
+saturation), made in metal alone on release 1.4's base layers (``doc/plan.rst``,
+Release 1.5). ``make saturation-handoff`` writes its views to
+``build/saturation/handoff``, and a parent that takes release 1.5 takes all
+ten files from there. What changes for the parent, as measured on the
+release 1.5 build (``runs/saturation.rst``, ``runs/release.rst``):
+
+- Masks: M1 to M7 and the vias between them (V1 to V6) change. The cells,
+  every layer below M1, and M8, M9, V7 and V8 (the power grid) are those of
+  release 1.4, and sign-off's frozen check holds the placement, the pins,
+  the outline and those layers to release 1.4's routed database. No cell is
+  added, removed, moved or resized.
+- Registers: ``ID`` reads ``0xA9D0_0302``, and ``STATUS[10]`` is the sticky
+  saturation bit (R, W1C). Software that reads revision 2 or 1 must take
+  ``STATUS[10]`` as 0. Ports, pins, outline, latency and throughput are
+  unchanged, and the abstract is still ``lef/aquifer_dgr.lef``.
+- Spares: the change uses 28 of the 1,168 spares (2 flops, 14 gates and 12
+  relay cells), and ``aquifer_dgr_spares.tsv`` lists the 1,140 still free.
+  The used ones are in ``build/saturation/layout/spares_used.tsv`` with
+  every pin's net.
+- Netlist, GDS and SPEF: new files, with the spares' new connections.
+- Timing views: new files. Against release 1.4's, every port figure at SS
+  moved by at most 0.73 ps (``scan_in[12]``) and at FF by at most 0.32 ps.
+  The minimum period of ``core_clk`` is unchanged at SS (675 ps) and grows
+  by 17.7 ps at FF (412 ps), where the sticky bit's relay is now the
+  longest path. The ``-reference_pin`` of the ``core_clk`` port delays
+  names ``u_grid_cache.g_bank[3].u_bank.g_entry[1].stored_data[39]$_DFF_P_/CLK``,
+  which the timer picks on the changed layout, and ``cfg_clk`` keeps
+  ``u_cfg_port.cfg_rdata[22]$_DFF_P_/CLK``.
+- Scan: the same chains, orders and ports. The two spare flops that the
+  change uses keep their places in chains 14 and 12 and now also drive the
+  change's logic, and the scan shift simulation flushes every chain.
+
 Read-back
 ~~~~~~~~~
 
