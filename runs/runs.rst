@@ -534,3 +534,73 @@ record, named in the last column.
      - 0
      - 32,646 (61.9%)
      - release.rst
+   * - release 1.5 change, event through three gates to a flop by the valid marker
+     - before d23df40
+     - metal-only stage
+     - -60.7
+     - 
+     - +15.7 / +9.8
+     - 
+     - 0
+     - 
+     - saturation.rst
+   * - event through NAND2 and OA21, least farthest pin
+     - before d23df40
+     - metal-only stage
+     - -16.0
+     - 
+     - +15.7 / +9.8
+     - 
+     - 0
+     - 
+     - saturation.rst
+   * - binding by least wire; relay of nine buffers, three gates at the sticky bit
+     - before d23df40
+     - metal-only stage
+     - -10.8
+     - 
+     - +15.7 / +9.8
+     - 
+     - 0
+     - 
+     - saturation.rst
+   * - relay of single inverters, one OA21 at the sticky bit
+     - d23df40
+     - metal-only stage
+     - +33.8
+     - 
+     - +15.7 / +9.8
+     - 
+     - 0
+     - 
+     - saturation.rst
+   * - detailed router held to M2 to M5 (stopped after 28 min, 14,529 violations)
+     - ad4efb9
+     - metal-only stage
+     - 
+     - 
+     - 
+     - 
+     - 14,529
+     - 
+     - saturation.rst
+   * - release 1.5 run, base of release 1.4
+     - ae77926
+     - sign-off
+     - +40.3
+     - 0
+     - +18.1 / +9.2
+     - 
+     - 0
+     - 32,646 (61.9%)
+     - release.rst
+   * - release 1.5 run, release 1.5's configuration
+     - ae77926
+     - sign-off
+     - +38.0
+     - 0
+     - +18.1 / +9.2
+     - 
+     - 0
+     - 32,646 (61.9%)
+     - release.rst

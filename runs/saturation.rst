@@ -147,10 +147,34 @@ it took up the
 wires of the nets on M6 and M7 and routed the block again, leaving 14,529
 violations after 28 minutes. With the whole range, M2 to M7, it routes the
 change in seconds and takes a few of its vias and wires up where M2 to M4 are
-full. A frozen check of the changed layout with M5 to M7 and V4 to V6 added
-to the list found 23 changes on M5, 15 on M6 and 10 on M7 (new vias and
-wires), all on nets that the change routed again. M8, M9, V7 and V8 are
-unchanged, and the configuration freezes them.
+full. Frozen checks of the changed layout with the lower layers added to the
+list found new vias and wires on every layer from M1 to M7, all on nets that
+the change routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - M8, M9, V7, V8
+   * - changes
+     - 55
+     - 58
+     - 55
+     - 46
+     - 23
+     - 15
+     - 10
+     - none
+
+So the change's masks are M1 to M7 and V1 to V6, and the configuration
+freezes M8, M9, V7 and V8.
 
 Clock of a spare flop
 ---------------------
@@ -248,6 +272,40 @@ Before the release run, on the stage's layout: sign-off's equiv check proved
 the final netlist equal to the patched synthesis (6 of 6, 104 s, ``make
 saturation-equiv``), and its rtl check matched it to the patched RTL, with 7
 of 54,039 compare points on random cycles (lane products, as at release 1.4).
-The structure and crossings checks passed. eqcheck's own proof of that final
-netlist against the patched RTL ended INCONCLUSIVE with the stages of either
-synthesis as hints, so it is not used (tools/README.rst).
+The structure and crossings checks passed. The release run gave the same
+(runs/release.rst, Release 1.5). The own proof of that final netlist against
+the patched RTL ended INCONCLUSIVE with the stages of either synthesis as
+hints, so it is not used (tools/README.rst).
+
+The two surviving control mutants are those of release 1.4, and their proofs
+(``make mutant-proof``) run on release 1.4's RTL. The register-port proof was
+not run on the patched ``aq_regs``, which adds the sticky bit beside the
+table address registers that the survivor touches.
+
+CI time
+-------
+
+CI's aim is 30 minutes, and the CI run of 093ae08 took 32 min 34 s (the
+landing before this release took 30 min 8 s). Release 1.5 takes the trial's
+stage and spare check out of CI (about 30 s) and adds these items, timed
+here one by one with the base layout already built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - time
+   * - ``make base-check``
+     - 10 s
+   * - binding and stage (``saturation-route``)
+     - about 50 s
+   * - spare check, and its failure without the used list
+     - 12 s and 11 s
+   * - patched bench (``saturation-bench``, 16 runs)
+     - 199 s on 8 cores (141 s for the placeholder bench on 4)
+   * - patched synthesis and sign-off's equiv check (``saturation-equiv``)
+     - 151 s on 8 cores
+
+So CI grows by about 7 minutes, to roughly 37 to 40 minutes, above its aim.
+The patched bench and the patched synthesis take most of it. The time of the
+first CI run of release 1.5 is not known when this is written.

@@ -47,3 +47,19 @@ aquifer_dgr_eco_trial,setup_slack_ns,0.040289
 aquifer_dgr_eco_trial,synth_cells,76183
 aquifer_dgr_eco_trial,timed_endpoints,73050
 aquifer_dgr_eco_trial,wire_length_um,648012
+aquifer_dgr_saturation,bench_cycles_per_visibility_facet,4
+aquifer_dgr_saturation,bench_row_lanes,2
+aquifer_dgr_saturation,cell_area_um2,14107.1
+aquifer_dgr_saturation,core_area_um2,54343.8
+aquifer_dgr_saturation,die_area_um2,54343.8
+aquifer_dgr_saturation,excepted_endpoints,1500
+aquifer_dgr_saturation,exceptions,8
+aquifer_dgr_saturation,hold_slack_ns,0.009192
+aquifer_dgr_saturation,lane_cycles_per_visibility_facet,8
+aquifer_dgr_saturation,max_delays_ns,0.709
+aquifer_dgr_saturation,period_ns,0.709
+aquifer_dgr_saturation,power_mw,87.0684
+aquifer_dgr_saturation,setup_slack_ns,0.037953
+aquifer_dgr_saturation,synth_cells,77994
+aquifer_dgr_saturation,timed_endpoints,73054
+aquifer_dgr_saturation,wire_length_um,648640
