@@ -233,7 +233,13 @@ the keep-out free of the block's 1,466,560 routed shapes on M1 to M4;
 figures at each corner within 0.45 ps (``fill_ready`` clock-to-output at
 SS); 95,479 nets in each SPEF with every loaded driver annotated; and both
 constraint files read cleanly, the functional one giving 34.3 ps of setup
-slack with the SS parasitics.
+slack with the SS parasitics. In the release 1.5 run (commit ae77926) every
+part passed on release 1.5's views: 511 signal pins equal to the DEF's and
+the keep-out free of 1,467,120 routed shapes; 86,898 instances in the
+netlist; both timing views within their tolerance; 95,505 nets in each SPEF
+(26 more than release 1.4's, the change's new nets) with every loaded driver
+annotated; and both constraint files read cleanly, the functional one giving
+34.3 ps of setup slack with the SS parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,123 @@ hand-off views, runs the own checks and the read-back of the views, and then
 the whole sign-off run. The figures that it recorded are in
 ``runs/signoff.csv``.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ``STATUS[10]`` and ``ID`` revision 3, made in
+metal with the spare cells on release 1.4's routed database
+(``runs/saturation.rst``). ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=8 LAYOUT_THREADS=8 THREADS=8`` ran on a clean clone of commit
+ae77926 with an empty ``build/`` and the locked limits beside it, in 2 h 11
+min. It rebuilt release 1.4's base from the RTL and signed it off with
+release 1.4's configuration:
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=76183 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14107 wire_length_um=6.48e+05 power_mw=87.066 period_ns=0.709 setup_slack_ns=0.040289 hold_slack_ns=0.009192 timed_endpoints=73050 exceptions=8 excepted_endpoints=1496 max_delays_ns=0.709 lane_cycles_per_visibility_facet=8
+
+The base's own checks, spare check and read-back passed as at release 1.4,
+and the base check found the rebuilt routed DEF and GDS equal to release
+1.4's release build::
+
+   base check passed: 2 files equal to the reference
+
+Then release 1.5's stage, GDS and hand-off views were built on that base.
+Its spare check passed (1,168 spares placed as listed, 1,140 free and tied,
+28 used as the change gives) and failed without the used list (74 faults),
+as it must. Its own checks passed (scan flush of all 18 chains with 17,462
+registers, four-state reset, design metrics, register fanout, clock tree)
+and so did the read-back of its views. Its routed DEF is byte for byte the
+one of ``runs/saturation.rst``. Sign-off of release 1.5's configuration
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS aquifer_dgr_saturation: 30 passed; not applicable: antenna, levels, faults, record
+   figures: bench_cycles_per_visibility_facet=4 bench_row_lanes=2 synth_cells=77994 die_area_um2=54344 core_area_um2=54344 cell_area_um2=14107 wire_length_um=6.4864e+05 power_mw=87.068 period_ns=0.709 setup_slack_ns=0.037953 hold_slack_ns=0.009192 timed_endpoints=73054 exceptions=8 excepted_endpoints=1500 max_delays_ns=0.709 lane_cycles_per_visibility_facet=8
+
+Summary lines of the report:
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 112 s
+   PASS  size         2 of 2 items passed, 124 s
+   PASS  grid         7 of 7 items passed, 137 s
+   PASS  structure    6 of 6 items passed, 141 s
+   PASS  design       14 of 14 items passed, 197 s
+   PASS  crossings    5 of 5 items passed, 330 s
+   PASS  frozen       9 of 9 items passed, 412 s
+   PASS  electrical   13 of 13 items passed, 727 s
+   PASS  parasitics   3 of 3 items passed, 730 s
+   PASS  slack        36 of 36 items passed, 738 s
+   PASS  corners      11 of 11 items passed, 738 s
+   PASS  lvs          7 of 7 items passed, 750 s
+   PASS  routing      6 of 6 items passed, 1284 s
+   PASS  equiv        6 of 6 items passed, 1441 s
+   PASS  macros       15 of 15 items passed, 1469 s
+   PASS  bench        16 of 16 items passed, 1599 s
+   PASS  power        4 of 4 items passed, 1723 s
+   PASS  rtl          7 of 7 items passed, 1780 s
+   PASS  coverage     3 of 3 items passed, 1915 s
+   PASS  ir           2 of 2 items passed, 2058 s
+   PASS  gatesim      24 of 24 items passed, 2203 s
+   PASS  exceptions   3 of 3 items passed, 2543 s
+   PASS  constrained  19 of 19 items passed, 2544 s
+   PASS  clocks       16 of 16 items passed, 2544 s
+   PASS  sdc          21 of 21 items passed, 2545 s
+   PASS  drc          3 of 3 items passed, 2894 s
+   PASS  mutants      2 of 2 items passed, 2910 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Figures beside release 1.4's run (same base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - setup slack at SS, func and shift
+     - +37.95 and +94.99 ps
+     - +40.29 and +125.10 ps
+   * - hold slack at SS, TT, FF
+     - +18.07, +13.76, +9.19 ps
+     - +18.07, +13.75, +9.19 ps
+   * - port skew of ``core_clk`` at SS, TT, FF
+     - 19.95, 13.33, 12.09 ps
+     - 19.95, 13.3, 12.1 ps
+   * - power at TT, workload
+     - 87.068 mW
+     - 87.066 mW
+   * - IR drop, VDD and VSS
+     - 2.203% and 0.800%
+     - 2.202% and 0.80%
+   * - frozen: cells added, removed, moved, resized; nets routed again
+     - 0, 0, 0, 0; 58
+     - not frozen
+   * - rtl check: compare points on random cycles
+     - 7 of 54,039
+     - 19 of 54,033
+
+``signoff run signoff/aquifer_dgr_saturation.toml --release -j 8 --out
+build/signoff-saturation-release`` on the same build gave the release bars
+in 45 min 19 s, with the figures that ``--record`` had just written compared:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS aquifer_dgr_saturation: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.5 is signed off at commit ae77926. The commits after it change
+the documents and the spare picture's mark size only.
+
 Release 1.4
 -----------
 
