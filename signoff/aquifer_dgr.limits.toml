@@ -1,7 +1,7 @@
 # aquifer_dgr: limits from the block specification
 kind = "block"
 kit = "asap7"
-cells = 168000                      # twice the planned 84,000 cells
+cells = 84000                       # the planned size; sign-off bars 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0                   # static drop per rail
