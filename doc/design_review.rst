@@ -124,13 +124,20 @@ release 1.5, made in metal on release 1.4 (runs/saturation.rst).
        are gated when idle, and SRAM figures are marked as estimates.
      - Sign-off ``power`` and ``ir`` runs.
    * - R12
-     - The size bar in the lock is twice the plan
+     - The size check must hold the design to its planned size
      - medium
-     - 168,000 cells would pass the size check, beyond the 110,000 that one
-       sign-off run fits.
-     - None in the limits, which are a ceiling. The first synthesis is
-       compared with 84,000 and 110,000 before ``ROW_LANES`` is set.
-     - Synthesis cell count per unit in the run records.
+     - A synthesized netlist well above the planned 84,000 cells would not
+       be the planned design, and beyond 110,000 cells it would not fit one
+       sign-off run.
+     - The limits plan 84,000 cells, so sign-off's size check bars a
+       synthesized netlist of more than 126,000 cells, buffers and ties
+       aside. That bar is above 110,000, so the synthesis report also gives
+       each count against 84,000 and 110,000, and the first synthesis was
+       compared with both before ``ROW_LANES`` was set.
+     - Sign-off's size check passes with 76,163 cells for the base and
+       77,974 for release 1.5 (76,183 and 77,994 synthesized), against the
+       bar of 126,000 (runs/synthesis.rst, Size check). Synthesis cell
+       count per unit in the run records.
    * - R13
      - Records that arrive before their ``START`` have no batch boundary
      - medium

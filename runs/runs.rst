@@ -604,3 +604,23 @@ record, named in the last column.
      - 0
      - 32,646 (61.9%)
      - release.rst
+   * - size check, base (``--only size``)
+     - e441edb
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 29,753
+     - synthesis.rst
+   * - size check, release 1.5 (``--only size``)
+     - e441edb
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 29,914
+     - synthesis.rst
