@@ -13,7 +13,7 @@ export LIB_FILES = $(foreach vt,RVT LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 export ADDITIONAL_LIBS = $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
-# From the clock tree on, setup is repaired at SS and hold at SS and at FF (0.77 V, 25 C).
+# From the clock tree on, setup is repaired at SS and hold at SS and at FF (0.77 V, 0 C).
 # The SRAMs have a typical view only, which serves both corners.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIB_FILES) $(ADDITIONAL_LIBS)
