@@ -480,15 +480,15 @@ show it as follows:
    * - event
      - at the ports
    * - ``core_rst_n`` low
-     - ``vis_ready``, ``fill_ready`` and ``pred_valid`` fall 2 or 3 edges
-       later and stay low until the third edge after the pin rises. A
-       partial batch or tile is dropped, so the sources restart at a batch
-       and a tile boundary. Register accesses seen in this time are refused.
+     - ``vis_ready``, ``fill_ready`` and ``pred_valid`` fall at the third or
+       fourth edge after the pin falls and stay low until the third or fourth
+       edge after it rises. A partial batch or tile is dropped, so the
+       sources restart at a batch and a tile boundary. Register accesses seen in this time are refused.
    * - ``cfg_rst_n`` low
      - ``cfg_ack`` is low. An access in flight may have been performed and
        is acknowledged only if its answer arrives before the reset. Requests
-       that the core sees until 3 ``core_clk`` edges after the pin rises are
-       refused.
+       that the core sees until the third or fourth ``core_clk`` edge after
+       the pin rises are refused.
 
 Spare cells
 -----------
@@ -534,11 +534,15 @@ Function at the ports
 
 A visibility's prediction leaves on ``pred_data`` at a fixed latency of 44
 cycles after the batch buffer read of its last-facet pass (output at E0 +
-45). The block takes one visibility per facet every 4 cycles, measured at
-4.0 cycles by the sustained workload run (release 1.3 run, commit 1d05c6f).
+45). The block takes one visibility per facet every 4 cycles for batches of
+256 visibilities or more, measured at 4.0 cycles by the sustained workload
+run on batches of 512 (release 1.3 run, commit 1d05c6f). A shorter batch can
+run slower, because each of its passes waits for its tile (design plan,
+Fill rate).
 
 The block does not check the following rules, which the host and the
-memory fabric must keep (interface document, Ports and Table words):
+memory fabric must keep (interface document, Ports, Table words and Where
+requests meet):
 
 - Each batch brings exactly ``L`` records on the visibility port and exactly
   ``F`` tiles of 512 beats on the fill port, in pass order.
@@ -550,3 +554,6 @@ memory fabric must keep (interface document, Ports and Table words):
 - ``pred_valid`` has no ready, so the receiver takes every output in the
   cycle it is offered.
 - After a core reset the sources restart at a batch and a tile boundary.
+- The host drops a register request when ``cfg_rst_n`` falls. One held
+  through the reset is taken again, and is performed twice if the core had
+  performed it.

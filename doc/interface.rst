@@ -133,7 +133,8 @@ at which both are high. Every output is driven from a register.
      - 32
      - cfg
      - north
-     - read data, zero outside the ``cfg_ack`` cycle
+     - read data, zero outside the ``cfg_ack`` cycle and in the answer to a
+       write
    * - ``cfg_err``
      - out
      - 1
@@ -169,9 +170,12 @@ Visibility port
 ~~~~~~~~~~~~~~~
 
 Records are taken in order. ``vis_ready`` is low during a core reset, until
-a ``START`` has been accepted for the batch that the next record belongs to,
-and while the entry for the next record is still needed by the running
-batch. A source may offer records before their ``START``; they wait.
+a ``START`` has been accepted for the batch that the next record belongs to
+(its first record can be taken from the third edge after the core takes the
+``START``), while the entry for the next record is still needed by the
+running batch, and in the cycle before a read of the next record's bank. It
+is high otherwise. A source may offer records before their ``START``; they
+wait.
 
 Fill port
 ~~~~~~~~~
@@ -179,8 +183,8 @@ Fill port
 Tiles are taken in pass order, 512 beats each, beat ``n`` holding row pair
 ``n[8:4]`` and word ``n[3:0]``. ``fill_ready`` is low during a core reset, while
 the tile's slot is still read by an earlier pass, and while either bank of the
-next beat has no free fill buffer word. A tile can be loaded before its
-batch's ``START``.
+next beat has no free fill buffer word. It is high otherwise. A tile can be
+loaded before its batch's ``START``.
 
 Output port
 ~~~~~~~~~~~
@@ -192,13 +196,17 @@ issue rule of the design plan gives.
 Register port
 ~~~~~~~~~~~~~
 
-The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds
-all four until it samples ``cfg_ack`` high. It may then raise the next request
-at once. The port takes a request at the first ``cfg_clk`` edge at which it is
-idle and ``cfg_req`` is high. ``cfg_ack`` is high for exactly one cycle per
-request, with ``cfg_rdata`` and ``cfg_err`` valid in that cycle. ``cfg_err`` set
-means that the access was not performed (for a read, ``cfg_rdata`` is zero).
-At the stated clock rates the host samples ``cfg_ack`` 4 ``cfg_clk`` edges after the
+The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+and holds all four until it samples ``cfg_ack`` high. It may then raise the
+next request at once. The port takes a request at the first ``cfg_clk`` edge
+at which it is idle and ``cfg_req`` is high. The core takes every access, read
+or write, at the first ``core_clk`` edge at which it sees the synchronized
+request high (the third ``core_clk`` edge after the port's take, or the fourth
+when the synchronizer resolves late), and the edges of Accumulator saturation
+count from it. ``cfg_ack`` is high for exactly one cycle per request, with
+``cfg_rdata`` and ``cfg_err`` valid in that cycle. ``cfg_err`` set means that
+the access was not performed (for a read, ``cfg_rdata`` is zero). At the
+stated clock rates the host samples ``cfg_ack`` 4 ``cfg_clk`` edges after the
 port takes the request, and the port can take the next request 6 edges after
 the previous one. A table read that is performed is the exception: the core
 reads the SRAM first, 4 ``core_clk`` cycles, so its answer is sampled 5 edges
@@ -231,8 +239,10 @@ Registers
    * - 0x002
      - ``STATUS``
      - R, W1C
-     - ``[0]`` batch running (from its ``START`` until its last output), ``[1]`` start queued, ``[8]`` record marker error, ``[9]`` fill marker error,
-       ``[10]`` accumulator saturated (Accumulator saturation below)
+     - ``[0]`` batch running (from its ``START`` until its last output),
+       ``[1]`` start queued (until the running batch's last output), ``[8]``
+       record marker error, ``[9]`` fill marker error, ``[10]`` accumulator
+       saturated (Accumulator saturation below)
    * - 0x400 to 0x7FF
      - ``KERNEL_U``
      - R, W
@@ -249,8 +259,15 @@ Registers
 Every other address and part 3 of a kernel table entry are refused with
 ``cfg_err``, for a read as for a write. Bits of ``START`` and ``STATUS`` that
 are not listed read as 0 and are ignored when written. A write of 1 to a
-status error bit clears it, and a write of 0 leaves it. Unused bits of a
-write to ``ID`` are ignored, and the write is refused.
+status error bit clears it, and a write of 0 leaves it. A marker error
+accepted at edge ``T`` sets its bit at ``T + 1``: a read taken at ``T + 2`` or
+later returns it set, and a clear taken at ``T + 1`` leaves it set. Bits 0 and
+1 are read-only, and a write leaves them. Unused bits of a write to ``ID`` are
+ignored, and the write is refused.
+
+A batch stops running, and a queued start becomes the running batch, at the
+edge at which the output register loads the batch's last visibility. An
+access that the core takes at that edge still sees the state before it.
 
 Accumulator saturation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -401,16 +418,18 @@ Where requests meet
        answer can come, so a host that resets the core during a table read
        must accept both. A read changes nothing, so the host can repeat it.
    * - access in flight when ``cfg_rst_n`` falls
-     - may have been performed, if the core took it before the 2 or 3 ``core_clk``
-       edges after the pin fell; it is acknowledged only if its answer arrives
-       in the 2 or 3 edges before the ``cfg_clk`` side's synchronized reset
-   * - request seen by the core while ``cfg_rst_n`` is low, and up to 3
-       ``core_clk`` edges after it rises
+     - may have been performed, if the core took it before the third or
+       fourth ``core_clk`` edge after the pin fell; it is acknowledged only if
+       the ``cfg_clk`` side captures its answer before the third or fourth
+       ``cfg_clk`` edge after the pin fell
+   * - request seen by the core while ``cfg_rst_n`` is low, and until the
+       third or fourth ``core_clk`` edge after it rises
      - refused; no register or table changes (the request level is undefined
        until the ``cfg_clk`` side's reset clears it, as at power-up)
    * - visibility or fill transfer during a core reset
      - none: ``vis_ready`` and ``fill_ready`` are low
    * - record or beat offered in the first cycle after ``core_rst_n`` rises
      - held until the ready rises, at least 3 edges later
-   * - request raised in the first cycle after ``cfg_rst_n`` rises
-     - taken once the ``cfg_clk`` side leaves reset
+   * - request high while ``cfg_rst_n`` is low, or raised in the first cycle
+       after it rises
+     - taken once the ``cfg_clk`` side leaves reset, as a new request

@@ -478,16 +478,23 @@ loads within one pass of 256 visibilities. The reference model measures the
 rate with a cycle model of the banks, buffers and credits, over constant,
 alternating and random positions and over every start column and row.
 
+A batch of fewer than 256 visibilities can run slower than one visibility
+per facet every 4 cycles, because each of its passes waits for its tile
+(Issue rule, condition 2).
+
 Facet scheduler
 ---------------
 
 The scheduler holds the start queue (one running batch and one queued start),
 walks the facets, and issues one visibility every 4 cycles. Facet ``f`` of
 every batch uses facet table entry ``f``. A batch counts as running from its
-``START`` until the output register loads its last visibility. For each pass it
-reads the facet's entry from the facet table (one 64 x 256 SRAM) into one of
-two parameter register sets. Each visibility carries a select bit for its set
-and its tile slot, so a facet change never stalls the pipeline.
+``START`` until the output register loads its last visibility. At that edge a
+queued start becomes the running batch. Until then the queued start stays
+queued, even while its first pass already runs, so a ``START`` in that window
+is refused. For each pass the scheduler reads the facet's entry from the facet
+table (one 64 x 256 SRAM) into one of two parameter register sets. Each
+visibility carries a select bit for its set and its tile slot, so a facet
+change never stalls the pipeline.
 
 Table writes over the register port are refused while a batch runs or a start
 is queued, so the tables are stable during a batch.
@@ -522,20 +529,23 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pin. Each is synchronized
-by two flops into its clock and then used as a synchronous reset, so a domain
-is in reset from the edge at which its synchronized reset is asserted, 2 or 3
-cycles after the pin. Registers that hold only data have no reset.
+by two flops into its clock and then used as a synchronous reset, so a
+domain's registers take the reset from the third or fourth edge after the
+pin falls, and leave it at the third or fourth edge after the pin rises.
+Registers that hold only data have no reset.
 
 A core reset alone clears the batch buffer pointers, the start queue, the
 scheduler, the fill path and credits, the pipeline's valid bits and the status
 error bits. ``vis_ready``, ``fill_ready`` and ``pred_valid`` are low from the
-edge at which the synchronized reset is first sampled (the second or third
-edge after the pin falls) until the third edge after the pin rises, so the
-first transfer can be accepted at the fourth edge. A transfer accepted just
-before the reset takes effect belongs to the partial tile or batch, which is
-dropped, and the sources must restart at a tile and a batch boundary. The core's half of the register-port handshake is not cleared:
-it keeps its acknowledge, error and read data until it sees the request fall,
-and it answers every request that it sees in reset with an error.
+third or fourth edge after the pin falls until the third or fourth edge after
+it rises, so the first transfer can be accepted at the fourth or fifth edge.
+An output that the output register loaded before the reset takes effect is
+still given. A transfer accepted just before the reset takes effect belongs
+to the partial tile or batch, which is dropped, and the sources must restart
+at a tile and a batch boundary. The core's half of the register-port
+handshake is not cleared: it keeps its acknowledge, error and read data until
+it sees the request fall, and it answers every request that it sees in reset
+with an error.
 
 A ``cfg_clk`` reset alone returns the ``cfg_clk`` side to idle with ``cfg_ack``
 low. The request level falls, and the core side returns to idle when it sees
@@ -544,13 +554,13 @@ stays performed. It is acknowledged only if its answer reaches the
 ``cfg_clk`` side before that side's synchronized reset.
 
 ``cfg_rst_n`` is also synchronized by two flops into ``core_clk``. From the
-edge at which that copy is first sampled low (the second or third ``core_clk``
-edge after the pin falls) until the third ``core_clk`` edge after the pin
-rises, the core's half answers every request that it sees with an error and
-performs none. The request level is not defined until the ``cfg_clk`` side's
-reset has cleared it, which takes up to 3 ``cfg_clk`` cycles: at power-up the
-core can leave its reset first, and without this rule it could take a random
-level as a request and perform a random access.
+third or fourth ``core_clk`` edge after the pin falls until the third or
+fourth ``core_clk`` edge after the pin rises, the core's half answers every
+request that it sees with an error and performs none. The request level is
+not defined until the ``cfg_clk`` side's reset has cleared it, which takes up
+to 4 ``cfg_clk`` cycles: at power-up the core can leave its reset first, and
+without this rule it could take a random level as a request and perform a
+random access.
 
 SRAM contents are not reset.
 
@@ -565,11 +575,13 @@ a marker that one stage takes in the first reset edge is cleared by the second
 (``make mutant-proof`` proves this for the line's reset).
 
 ``cfg_rst_n`` must be low for at least 6 ``cfg_clk`` cycles, with ``core_clk``
-running. Up to 3 cycles pass before the ``cfg_clk`` side is in reset and its
-request level falls. The core sees the fall within 3 ``core_clk`` cycles, less
-than one ``cfg_clk`` cycle, and drops its acknowledge. The last 2 cycles flush
-the acknowledge synchronizer, so the ``cfg_clk`` side leaves reset seeing the
-acknowledge low and never takes a stale answer.
+running. Counted in ``cfg_clk`` edges after the pin falls, the ``cfg_clk`` side
+is in reset and its request level falls by the fourth. The core sees the fall
+within 4 ``core_clk`` cycles, less than one ``cfg_clk`` cycle, and drops its
+acknowledge, and the acknowledge synchronizer shows the drop by the seventh
+edge. The ``cfg_clk`` side leaves reset at the third or fourth edge after the
+pin rises, the ninth at the earliest, so it sees the acknowledge low and never
+takes a stale answer.
 
 Clocks and modes
 ----------------
