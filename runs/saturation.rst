@@ -261,9 +261,8 @@ made by hand (clear wins, no ``valid_e42``, Q or I dropped, never cleared, no
 reset) each fail at least one run.
 
 The bench cannot see the edge at which the core takes an access. It measures
-that edge with reads and takes writes at the same edge, which the interface
-implies but does not state, and the probes rest on the bench's own clock
-phases.
+that edge with reads and takes writes at the same edge, as the interface
+states (Register port), and the probes rest on the bench's own clock phases.
 
 Proofs
 ------
@@ -307,5 +306,5 @@ here one by one with the base layout already built:
      - 151 s on 8 cores
 
 So CI grows by about 7 minutes, to roughly 37 to 40 minutes, above its aim.
-The patched bench and the patched synthesis take most of it. The time of the
-first CI run of release 1.5 is not known when this is written.
+The patched bench and the patched synthesis take most of it. CI's run of
+3f5a32d, the first with release 1.5, took 37 min 56 s.
